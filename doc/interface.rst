@@ -368,6 +368,10 @@ Resets
 
 Each reset is asserted asynchronously and released synchronously in its own
 domain. While a domain is in reset, no port behind it accepts a transfer.
+``rst_n`` must stay low for at least four ``clk`` cycles with ``clk``
+running, and ``cfg_rst_n`` for at least four ``cfg_clk`` cycles, because the
+``clk`` domain also takes ``rst_n`` through a synchroniser that asserts on
+clock edges.
 
 .. list-table::
    :header-rows: 1

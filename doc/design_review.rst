@@ -1,0 +1,198 @@
+Campbellite-CHN design review
+=============================
+
+Before design work the plan was reviewed against the requirements, by
+working concrete cases through it and recomputing its budgets. Only faults
+that could be shown with a failing case were kept. Rows R1 to R10 come from
+that review and rows R11 to R15 from a second reading of the plan. The plan
+was changed for each row, and the Campbellite-CHN plan and the
+Campbellite-CHN interface describe the fixed design.
+
+A row is closed when the test or run in its "Covered by" column passes. The
+bench runs are those of the self-checking testbench, and the model tests are
+in ``model/test_chn_model.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 28 22 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - A half held only 16 blocks, 16L samples. At ``L = 2`` in splitter 1,
+       level one wrote ``x[42]`` to word 40 of ``u_bank1`` while it still
+       held ``x[10]``, tap 15 of level-two output 40.
+     - High
+     - 9 blocks per bank for each splitter, so each half is an 18-block
+       ring of 18L samples against the 15L + 4 needed (252 of 256 words).
+       The job list is checked against ring capacity.
+     - Runs ``lmix_a`` (``L = 3`` at level two) and ``lmix_c`` (``L = 2``
+       at level two). ``scripts/check_job_list.py`` at ``L`` = 2, 3 and 4.
+     - open
+   * - R2
+     - Both children of a splitter get the same sample index and, at equal
+       ``L``, the same bank parity. Both write-backs then fell on one
+       single-port bank in its one write slot.
+     - Medium
+     - The low band is written in cycle 8 and the high band in cycle 9, and
+       the job list reserves both bank cycles.
+     - ``scripts/check_job_list.py`` at ``L`` = 2, 3 and 4. Run ``lmix_b``
+       (equal ``L`` on siblings).
+     - open
+   * - R3
+     - The odd masking form counted its centre tap twice. With
+       ``ma[6] = 0.5``, ``y[6] = 0.25`` and everything else zero, the output
+       was 0.25 instead of 0.125.
+     - Medium
+     - Centre taps (model ``k = 15``, masking ``j = 6``) are added to zero,
+       and their mirror is not read.
+     - Run ``impulse``. Model tests ``test_model_centre_tap_counted_once``
+       and ``test_mask_impulse_response_and_centre_tap``.
+     - open
+   * - R4
+     - A 14-tap symmetric masking filter delays the low band by 15L + 6.5
+       samples. No integer ``D`` then makes the high band complementary,
+       and the low band leaks into it at -2.3 dB at the crossover.
+     - Medium
+     - Masking filters are symmetric with odd length up to 13 taps, and
+       ``D = 15L + 6``.
+     - Model test ``test_bands_add_up_to_delayed_input`` (low plus high
+       equals the delayed input before rounding).
+     - open
+   * - R5
+     - Levels one and two run masking at even outputs only. A centre copy
+       made when tap 6 is read would carry only every other sample into
+       ``u_mask1``.
+     - High
+     - The masking centre copy is made at every model output, by a read of
+       tap 6 from ``u_mask0`` and a write to ``u_mask1``.
+     - Runs ``workload``, ``lmix_a``, ``lmix_b`` and ``lmix_c``, bit-exact
+       at levels one and two.
+     - open
+   * - R6
+     - The register-port handshake did not survive a reset of one side. A
+       ``cfg_rst_n`` while a coefficient write waited let the ``clk`` side
+       write the cleared address and data into the active plan. An
+       ``rst_n`` just after an acknowledge made the ``clk`` side repeat the
+       write and acknowledge the next access early.
+     - High
+     - The ``cfg_clk`` side owns the access and drops its request on the
+       acknowledge. The ``clk`` side copies the access when it accepts it
+       and acknowledges only a request that is still high. Hold registers
+       have no reset. The outcomes are stated in the interface
+       specification, section Resets.
+     - Runs ``reset_cfg`` and ``reset_clk``, with each reset at each
+       handshake phase and while an access waits for a coefficient cycle,
+       and an access in the first cycle after each reset.
+     - open
+   * - R7
+     - An asynchronous ``rst_n`` could change an SRAM enable or address
+       inside its setup window and overwrite a stored plan.
+     - High
+     - The SRAM pin registers and their fan-in take the reset
+       synchronously. R11 completes this fix.
+     - Run ``reset_clk`` (plans read back unchanged after ``rst_n`` pulses
+       at random phases in mid-traffic), on RTL and on the netlist.
+     - open
+   * - R8
+     - After a switch, levels two and three still read the old plan for up
+       to two frames, and a host write to that plan landed at an
+       unpredictable cycle.
+     - Medium
+     - A write to a plan that any job in flight carries is acknowledged,
+       not performed, and sets ERROR. A plan is free once level three has
+       finished its last frame.
+     - Run ``collisions`` (writes to the active and the draining plan,
+       outputs and ERROR checked).
+     - open
+   * - R9
+     - After reset the engine started by itself, with random or mismatched
+       coefficients and tree settings.
+     - Medium
+     - The engine leaves reset stopped with ``s_axis_tready`` low, the host
+       starts it, and START clears the delay lines.
+     - Runs ``reset_clk`` and ``reset_cfg`` (no transfer before START). The
+       four-state simulation (no unknown control output after reset).
+     - open
+   * - R10
+     - The bottom leg under the notch was loaded to about 79% (lanes 0.132,
+       accumulators 0.051, write-back 0.04, FIFOs and registers
+       0.05 mm\ :sup:`2` in 0.345 mm\ :sup:`2`), while the band held about
+       20%.
+     - Medium
+     - The model lanes and accumulators move into the band's east half and
+       the strip east of the bank columns, and the area under the notch
+       stays near 52%.
+     - Placement run, with utilisation by region from
+       ``scripts/check_floorplan.py`` and the congestion map.
+     - open
+   * - R11
+     - The released reset of R7 still asserted asynchronously, so an
+       ``rst_n`` edge reached the SRAM pin registers unevenly. The address
+       of a coefficient write for plan 3 could clear before its enable, and
+       the write then landed in plan 0.
+     - High
+     - The SRAM pin registers and their fan-in use ``rst_sync_n``, a
+       two-flop synchroniser without asynchronous clear, so assertion and
+       release are both timed to ``clk``.
+     - Run ``reset_clk`` (plans read back unchanged after ``rst_n`` pulses
+       at random phases during coefficient writes). Static timing of the
+       ``rst_sync_n`` paths.
+     - open
+   * - R12
+     - The port did not say when ``reg_req`` must fall. A four-phase host
+       still holding ``reg_req`` after ``reg_ack`` was taken as a new
+       request once the block returned to idle, and a START was performed
+       twice.
+     - Medium
+     - The four-phase port is specified. ``reg_ack`` stays high until
+       ``reg_req`` falls, a new access needs ``reg_req`` sampled low first,
+       and a request held through ``cfg_rst_n`` is not taken.
+     - Handshake checks in every bench run. Runs ``reset_cfg`` and
+       ``reset_clk``.
+     - open
+   * - R13
+     - A STOP left up to three samples of an unfinished frame in the input
+       FIFO. The next START took them as the start of frame 0, which
+       shifted the frame alignment of all channels in the new run.
+     - Medium
+     - START discards the input FIFO. STOP finishes every complete frame
+       and drains levels two and three, and channel samples already queued
+       leave normally.
+     - Run ``stop_start``.
+     - open
+   * - R14
+     - A START open when ``rst_n`` asserted was performed after the reset,
+       with TREE back at ``L = 2`` for all splitters and PLAN_ACTIVE at 0. The engine
+       then ran a tree that the host had not set.
+     - Medium
+     - A START replayed after ``rst_n`` is acknowledged without being
+       performed and sets ERROR.
+     - Run ``reset_clk``.
+     - open
+   * - R15
+     - A switch armed for a frame already passed had no defined outcome.
+       With FRAME at 100 and SWITCH_FRAME at 3, an equality compare would
+       wait for the 32-bit frame counter to wrap, about 69 minutes at
+       ``LANES = 8``.
+     - Medium
+     - The compare is modulo 2\ :sup:`32`, so a passed frame switches at
+       the next frame boundary. SWITCHED_AT reads back where the switch
+       landed, and a newer PLAN_NEXT replaces a pending one.
+     - Runs ``past_switch`` and ``collisions``.
+     - open
+
+Three results of the budget review are not faults but bind the design. The
+accumulate loop closes only with a parallel-prefix adder, so
+``chn_prefix_add`` writes it out instead of using ``+``. Coefficient data
+travels up to about 2 mm to the lanes, so the coefficient register sits at the
+macro pins and the route has a cycle of its own. The ``VDDARRAY!`` pins of
+the 64x64 macros span only 18.9 um of height, so their Metal5 straps are
+placed for each macro. The outline, macro overlaps, pin counts per edge, the
+SRAM read path, the multiplier, the port budgets, the frame cycles and the
+latency were recomputed and are within budget. The figures are derived in
+the plan, section Derived sizes and margins.
