@@ -396,14 +396,20 @@ How a reset meets an open access:
 
    * - Case
      - Outcome
-   * - ``rst_n`` while an access is open, at any phase before the block has
-       sampled ``reg_req`` low
+   * - ``rst_n`` while an access is open, before ``reg_ack`` rises
      - The ``cfg_clk`` side keeps its request, and the access is performed
        after ``rst_n`` ends and then acknowledged. An access that was
        performed before the reset is performed again. A START that is
        replayed so is acknowledged without being performed and sets ERROR,
        so the engine stays stopped until the host has set TREE and
        PLAN_ACTIVE again.
+   * - ``rst_n`` after ``reg_ack`` has risen
+     - The access is complete. The reset then returns the registers to their
+       reset values, as for any other reset.
+   * - ``rst_n`` while the acknowledge is crossing to ``cfg_clk``
+     - Either outcome above can occur: ``reg_ack`` for the access performed
+       before the reset, or a replay. After a START both leave the engine
+       stopped, with ERROR set only after a replay.
    * - ``cfg_rst_n`` while an access is open
      - The access is performed whole or not at all. It is never
        acknowledged.
