@@ -234,8 +234,9 @@ The port is a four-phase handshake on ``cfg_clk``:
 #. The host lowers ``reg_req``, in any cycle after it has seen ``reg_ack``.
 #. The block lowers ``reg_ack`` in the cycle after it samples ``reg_req`` low.
 
-The block takes a new access only after it has sampled ``reg_req`` low and
-its own internal handshake to the ``clk`` side has returned to idle. A host
+The block takes a new access only after it has sampled ``reg_req`` low (or
+been reset by ``cfg_rst_n``) and its own internal handshake to the ``clk``
+side has returned to idle. A host
 may raise ``reg_req`` again as soon as ``reg_ack`` is low, and the access
 then waits until the block is ready. A ``reg_req`` held high never starts a
 second access. A host that lowers ``reg_req`` before ``reg_ack`` breaks the
@@ -413,16 +414,20 @@ How a reset meets an open access:
    * - ``cfg_rst_n`` while an access is open
      - The access is performed whole or not at all. It is never
        acknowledged.
-   * - ``reg_req`` held high through ``cfg_rst_n``
-     - Not taken as an access. The host lowers ``reg_req`` and raises it
-       again.
+   * - ``reg_req`` high at the end of ``cfg_rst_n`` (held through the reset
+       or raised during it)
+     - Taken as a new access after the reset, performed and acknowledged,
+       because the reset counts as ``reg_req`` sampled low. The access that
+       was open at the reset may so be performed twice, which is harmless
+       since a second START is refused.
    * - An access starting in the first cycle after either reset
      - Performed and acknowledged normally. After ``rst_n`` the first
        ``clk`` access waits about four ``clk`` cycles for the domain's reset
        release.
 
 A request counts as replayed when the ``clk`` side finds it high before it
-has seen the request low after ``rst_n``.
+has seen the request low after ``rst_n``. A START raised while ``rst_n`` is
+low is therefore refused as well.
 
 Requests that meet
 ------------------

@@ -23,7 +23,6 @@ module chn_reg_port_cfg (
   logic released;
   logic req_pin;
   logic req_low_seen;
-  logic was_released;
   logic ack_sync;
   logic ready;
   logic take;
@@ -45,16 +44,19 @@ module chn_reg_port_cfg (
       released <= 1'b1;
   end
 
-  // These flops have no reset and keep sampling reg_req through a cfg reset.
-  // req_low_seen is cleared in the first reset cycle if reg_req is high, so a
-  // request held across the reset is not taken, while one raised during the
-  // reset release still is.
+  // reg_req pin register, no reset
   always_ff @(posedge cfg_clk) begin
     req_pin <= reg_req;
-    was_released <= released;
-    if (!req_pin)
+  end
+
+  // A cfg reset counts as reg_req sampled low, so a request held high through
+  // the reset is taken as a new access afterwards and the host never hangs.
+  always_ff @(posedge cfg_clk or negedge cfg_rst_async_n) begin
+    if (!cfg_rst_async_n)
       req_low_seen <= 1'b1;
-    else if (take || (!released && was_released))
+    else if (!req_pin)
+      req_low_seen <= 1'b1;
+    else if (take)
       req_low_seen <= 1'b0;
   end
 

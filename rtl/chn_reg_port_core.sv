@@ -2,8 +2,8 @@
 // hold registers, and the access is passed to the register file. When it is
 // done we acknowledge only if the request has stayed high since it was
 // accepted, and we drop the acknowledge once the request is seen low. A
-// request that is still high after rst_sync_n, and has not been seen low
-// since it was accepted, is a replay.
+// request found high after rst_sync_n before it has been seen low is a
+// replay.
 module chn_reg_port_core (
   input  logic        clk,
   input  logic        rst_sync_n,
@@ -36,10 +36,12 @@ module chn_reg_port_core (
   assign accept = rst_sync_n && req_sync && !acc_valid && !ack_level;
   assign finish = acc_valid && acc_done;
 
-  // This flop has no reset and keeps watching the request through rst_sync_n,
-  // so a request raised while the clk side is in reset is a new access.
+  // Cleared by reset, so a request found high after rst_sync_n before it has
+  // been seen low is a replay of an access that was open at the reset.
   always_ff @(posedge clk) begin
-    if (!req_sync)
+    if (!rst_sync_n)
+      req_low_seen <= 1'b0;
+    else if (!req_sync)
       req_low_seen <= 1'b1;
     else if (accept)
       req_low_seen <= 1'b0;

@@ -1,0 +1,36 @@
+# Sign-off configuration of the Campbellite-CHN hard macro
+include = "signoff/campbellite_chn.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/campbellite_chn/1_synth.v"
+odb = "build/flow/campbellite_chn/6_final.odb"
+gds = "build/flow/campbellite_chn/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/campbellite_chn.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/campbellite_chn.shift.sdc"]
+
+# memories
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and the chains are stitched after global placement"
+
+# power
+[power]
+workload = "test=workload"
