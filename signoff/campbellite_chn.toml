@@ -17,6 +17,17 @@ sdc = ["constraints/campbellite_chn.func.sdc"]
 name = "shift"
 sdc = ["constraints/campbellite_chn.shift.sdc"]
 
+# Clocks, resets and the idle scan ports in functional mode. The locked
+# limits budget these ports only in shift, so they take the stream output's
+# budget and the same driver and load here.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
 # memories
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"

@@ -1,0 +1,92 @@
+# Campbellite-CHN build
+
+DESIGN ?= campbellite_chn
+LANES ?= 8
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+RTL ?= $(sort $(wildcard rtl/*.sv))
+BUILD ?= build/flow
+
+OUT := $(BUILD)/$(DESIGN)
+REPORTS := $(OUT)/reports
+LOGS := $(OUT)/logs
+BLOCK_DIR := flow/$(DESIGN)
+FLOW_LIB := flow/lib
+
+# ABC maps for the functional clock period
+CLOCK_PS ?= 7518
+
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+MACRO_LIBS := $(foreach macro,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist,$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+export DESIGN LANES THREADS FLOW_HOME PDK_ROOT BLOCK_DIR FLOW_LIB CLOCK_PS CELL_LIB MACRO_LIBS
+export TOP := $(DESIGN)
+export RTL
+export RESULTS := $(OUT)
+export REPORTS
+export TMPDIR := /tmp
+
+SHELL := /bin/bash
+
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+STAMP := python3 scripts/stamp.py
+
+COMMON := $(FLOW_LIB)/common.tcl $(BLOCK_DIR)/setup.tcl
+SDC := constraints/$(DESIGN).func.sdc
+
+.PHONY: all synth floorplan place check-floorplan check-floorplan-damaged picture clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+synth: $(OUT)/1_synth.v
+floorplan: $(OUT)/2_floorplan.odb
+place: $(OUT)/3_place.odb
+
+# Each stage reruns when the hash of its inputs changes, not their dates.
+$(OUT)/1_synth.inputs: FORCE
+	@$(STAMP) $@ $(RTL) $(FLOW_LIB)/synth.tcl --setting LANES=$(LANES) --setting CLOCK_PS=$(CLOCK_PS)
+
+$(OUT)/2_floorplan.inputs: $(OUT)/1_synth.v FORCE
+	@$(STAMP) $@ $< $(COMMON) $(SDC) $(FLOW_LIB)/floorplan.tcl $(BLOCK_DIR)/floorplan.tcl
+
+$(OUT)/3_place.inputs: $(OUT)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $< $(COMMON) $(SDC) $(FLOW_LIB)/place.tcl $(FLOW_LIB)/scan_stitch.tcl $(FLOW_LIB)/timing_report.tcl
+
+$(OUT)/1_synth.v: $(OUT)/1_synth.inputs
+	@mkdir -p $(REPORTS) $(LOGS)
+	yosys -q -l $(LOGS)/1_synth.log -c $(FLOW_LIB)/synth.tcl
+
+$(OUT)/2_floorplan.odb: $(OUT)/2_floorplan.inputs
+	@mkdir -p $(REPORTS) $(LOGS)
+	$(OPENROAD) -log $(LOGS)/2_floorplan.log $(FLOW_LIB)/floorplan.tcl
+
+$(OUT)/3_place.odb: $(OUT)/3_place.inputs
+	@mkdir -p $(REPORTS) $(LOGS)
+	$(OPENROAD) -log $(LOGS)/3_place.log $(FLOW_LIB)/place.tcl
+
+# floorplan and scan targets on the placed design
+CHECK_FLOORPLAN := openroad -python -no_splash -exit scripts/check_floorplan.py --setup $(BLOCK_DIR)/setup.tcl --floorplan $(OUT)/2_floorplan.odb
+
+check-floorplan: $(OUT)/3_place.odb
+	$(CHECK_FLOORPLAN) $< | tee $(REPORTS)/check_floorplan.txt; exit $${PIPESTATUS[0]}
+
+# The check must refuse a copy with a macro turned, a cell in the notch and
+# a pin moved to the west edge, and name each fault.
+check-floorplan-damaged: $(OUT)/3_place.odb
+	openroad -python -no_splash -exit scripts/damage_layout.py $< $(OUT)/damaged.odb
+	! $(CHECK_FLOORPLAN) $(OUT)/damaged.odb > $(REPORTS)/check_floorplan_damaged.txt
+	grep -q "macro u_bank0 is R0" $(REPORTS)/check_floorplan_damaged.txt
+	grep -q "lies in the notch" $(REPORTS)/check_floorplan_damaged.txt
+	grep -q "port s_axis_tvalid is on the west edge" $(REPORTS)/check_floorplan_damaged.txt
+
+picture: $(REPORTS)/3_place.png
+
+$(REPORTS)/3_place.png: $(OUT)/3_place.odb $(FLOW_LIB)/picture.tcl
+	mkdir -p $(OUT)/runtime && chmod 700 $(OUT)/runtime
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(OUT)/runtime ODB=$< IMAGE=$@ openroad -no_init -no_splash -gui -exit $(FLOW_LIB)/picture.tcl
+
+clean:
+	rm -rf $(OUT)

@@ -1,0 +1,85 @@
+# Campbellite-CHN implementation settings
+
+# design
+set design campbellite_chn
+set sdc_func constraints/campbellite_chn.func.sdc
+set async_inputs {rst_n cfg_rst_n}
+
+# kit views
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set macro_masters {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+set slow_corner slow_1p08V_125C
+set site CoreSite
+
+# outline
+# The block is an L. Its north-east notch holds the down-converter and is
+# kept free of cells, pins, wires and grid on every layer.
+set die_area {0 0 1668 1112}
+set core_margin 10
+set notch {1000.8 611.6 1668 1112}
+
+# macros, by the name of their wrapper instance
+set macro_places {
+    u_mask1 MX {40 20}
+    u_mask0 R0 {40 250}
+    u_bank0 MX {40 390}
+    u_bank1 MX {480 390}
+    u_bank2 R0 {40 736}
+    u_bank3 R0 {480 736}
+    u_coef0 R0 {40 973}
+    u_coef1 R0 {480 973}
+}
+set macro_halo 10
+
+# Rows shorter than this beside macros are dropped, which also closes the
+# 23 um gaps between neighbouring banks.
+set row_min_width 20
+
+# utilization of the area that macros and halos leave free, at the start
+# (synthesised cells with scan flops) and after placement
+set utilization_target 0.52
+set utilization_tolerance 0.02
+set placed_utilization_max 0.70
+set notch_leg {1000.8 10 1658 611.6}
+set notch_leg_utilization_max 0.65
+
+# pins, by edge: ports, layer, and the span along the edge in um
+# The stream input sits on the notch's inner north-facing edge.
+set pin_groups {
+    notch {s_axis_tdata[*] s_axis_tvalid s_axis_tready} Metal2 {1040 1628}
+    west {m_axis_tdata[*] m_axis_tdest[*] m_axis_tvalid m_axis_tready} Metal3 {510 690}
+    south {scan_en scan_mode scan_in[*] scan_out[*]} Metal2 {870 970}
+    south {clk rst_n} Metal2 {980 996}
+    south {cfg_clk cfg_rst_n} Metal2 {1006 1022}
+    south {reg_req reg_we reg_addr[*] reg_wdata[*] reg_ack reg_rdata[*]} Metal2 {1040 1628}
+}
+set pin_length 1.0
+
+# Metal1 holds the cells' pins and rails, so signals are routed from Metal2.
+# TopMetal1 carries only the grid, and TopMetal2 belongs to the chip.
+set signal_layers {Metal2 Metal5}
+
+# power grid
+set rail_width 0.44
+set top_strap_width 2.2
+set top_strap_pitch 75.6
+set top_strap_offset 13.6
+set macro_strap_width 3.0
+set macro_strap_pitch 12.0
+
+# placement
+# One site of padding each side of a cell adds about a quarter to the area
+# that the placer spreads, so its density target sits close to 0.9 here.
+set place_density 0.90
+set place_padding 1
+
+# timing report groups, by the registers that the paths end at
+set register_groups {
+    accumulate {*.g_acc*.acc*}
+    multiply {*u_lanes.model_sum* *u_lanes.model_carry* *u_lanes.mask_sum* *u_lanes.mask_carry*}
+    write_back {*u_writeback.* *u_addr_gen.bank_din* *u_addr_gen.mask_din*}
+}
+
+# scan: chains per clock, numbered in this order
+set scan_chains {clk 7 cfg_clk 1}
