@@ -90,3 +90,8 @@ $(REPORTS)/3_place.png: $(OUT)/3_place.odb $(FLOW_LIB)/picture.tcl
 
 clean:
 	rm -rf $(OUT)
+
+# project test command, as CI runs it
+.PHONY: test
+test:
+	scripts/test.sh

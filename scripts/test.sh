@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# The project's test command: model, job list, bench and mutants, the flow
+# through placement with its floorplan check, and the early sign-off.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+THREADS=${THREADS:-8}
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: PASS"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name: FAIL"
+    fi
+}
+
+fails() {
+    ! "$@"
+}
+
+# model and schedule
+step model python3 -m pytest -q model
+step job-list python3 scripts/check_job_list.py
+step job-list-bad fails python3 scripts/check_job_list.py tests/cases/job_list_bad.sv
+
+# bench and mutants on the RTL
+step function signoff run signoff/campbellite_chn.toml --only lock,design,bench,mutants -j "$THREADS" --out build/signoff/test-function
+
+# flow through placement, then its targets and the early sign-off
+step place make place THREADS="$THREADS"
+step floorplan make check-floorplan
+step floorplan-bad make check-floorplan-damaged
+step early signoff run signoff/campbellite_chn.toml --early build/flow/campbellite_chn/3_place.odb -j "$THREADS"
+
+echo
+if [ "$failed" -ne 0 ]; then
+    echo "failed steps: ${failures[*]}"
+fi
+echo "test: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
