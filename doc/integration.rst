@@ -9,10 +9,9 @@ router and a register port for the host. Its behaviour at the ports and
 registers is specified in the Campbellite-CHN interface, and its
 construction in the Campbellite-CHN plan.
 
-The block is an L-shaped outline of 1600 x 1066 um with a notch of
-640 x 480 um, on IHP SG13G2. That is the working outline. The final outline
-is fixed at RTL freeze by the rule in the plan, section Outline and
-utilisation. The LEF always carries the current outline.
+The block is an L-shaped outline of 1668 x 1112 um with a north-east notch
+of 667.2 x 500.4 um, on IHP SG13G2. The outline follows the rule in the plan,
+section Outline and utilisation. The LEF always carries the current outline.
 
 Views
 -----
@@ -151,8 +150,8 @@ LEF gives the exact position of every pin.
 Notch
 -----
 
-The notch is 40% of the width by 45% of the height, 640 x 480 um at the
-working outline, and is reserved for the down-converter. It holds no cell,
+The notch is 40% of the width by 45% of the height, 667.2 x 500.4 um,
+and is reserved for the down-converter. It holds no cell,
 wire, pin or grid of the block on any layer. The down-converter's stream
 output connects to the stream-in pins on the notch's lower edge.
 

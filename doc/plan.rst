@@ -430,9 +430,10 @@ Floorplan
 
 The outline is an L whose bounding box is 1.5:1 (width to height), with a
 north-east notch of 40% of the width by 45% of the height that holds the
-down-converter. The working outline for trial runs is 1600 x 1066 um, with
-the notch from x = 960 um and y = 586 um. At RTL freeze it is recomputed by
-the rule in the section Outline and utilisation below, and then locked.
+down-converter. The first trial runs used a working outline of
+1600 x 1066 um. The outline is now 1668 x 1112 um, with the notch from
+x = 1000.8 um and y = 611.6 um, computed by the rule in the section Outline
+and utilisation below from the synthesised cell area with scan flops.
 
 The macro placement follows the data. Input samples enter at the notch
 and are written into the first-half banks, the four model banks feed the
@@ -442,7 +443,7 @@ bottom leg with their pins facing north, and the two second-half banks lie
 in the west leg with their pins facing south. The band between them holds
 both gather strips and the pre-adders, and each bank output reaches it
 directly. The model lanes and model accumulators fill the band's east half
-and the strip east of the bank columns (x from 900 to 960 um).
+and the strip east of the bank columns (x from 896.6 to 1000.8 um).
 
 The masking macros face each other across a channel in the bottom leg's west
 part, with the masking gather and pre-adders in the channel. The coefficient
@@ -460,14 +461,15 @@ Macro                     Orientation     Lower-left (um)
 ========================  ==============  =====================
 ``u_mask1``               MX, pins north  (40, 20)
 ``u_mask0``               R0, pins south  (40, 250)
-``u_bank0``, ``u_bank1``  MX, pins north  (40, 380), (480, 380)
-``u_bank2``, ``u_bank3``  R0, pins south  (40, 700), (480, 700)
-``u_coef0``, ``u_coef1``  R0, pins south  (40, 927), (480, 927)
+``u_bank0``, ``u_bank1``  MX, pins north  (40, 390), (480, 390)
+``u_bank2``, ``u_bank3``  R0, pins south  (40, 736), (480, 736)
+``u_coef0``, ``u_coef1``  R0, pins south  (40, 973), (480, 973)
 ========================  ==============  =====================
 
 With these positions the masking channel is 165.6 um high, the band between
-the bank rows is 201.2 um high, and the gap under the coefficient macros is
-108.2 um. The two macros of each row are 23.4 um apart.
+the bank rows is 227.2 um high, and the gap under the coefficient macros is
+118.2 um. The two macros of each row are 23.4 um apart. On the working
+outline the band was 201.2 um and the lane strip 63.4 um wide.
 
 Nothing is placed or routed in the notch, on any layer. Signals use Metal1
 to Metal5.
@@ -585,48 +587,49 @@ spare. The low band is written one cycle earlier, in cycle 8.
 Outline and utilisation
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The working outline is 1600 x 1066 um, and the notch is 640 x 480 um.
+The outline follows from the synthesised cell area with scan flops,
+``A_cell``, which must be 52% of the L-shaped core less macros and halos.
+The core is the outline less a 10 um margin, where the rows stop, and it
+keeps the L's notch. We use a 10 um halo on all sides of each macro instead
+of the platform's 40 um, because the two macros of each row are only
+23.4 um apart. The halos of a row then leave a gap of 3.4 um, whose rows are
+dropped as well.
 
-==========================  =======================  ===================
-Item                        Arithmetic               Area (mm\ :sup:`2`)
-==========================  =======================  ===================
-L-shaped core               1600 x 1066 - 640 x 480  1.398
-256x32 macros               6 x 416.64 x 118.78      0.297
-64x64 macros                2 x 784.48 x 64.36       0.101
-Halos, 10 um each side      6 x 11108 + 2 x 17377    0.101
-Free for cells              1.398 - 0.398 - 0.101    0.899
-Cell area at 52%            0.52 x 0.899             0.468
-==========================  =======================  ===================
-
-We use a 10 um halo on all sides of each macro instead of the platform's
-40 um, because the two macros of each row are only 23.4 um apart. The halos
-of a row then leave a gap of 3.4 um, whose rows are dropped.
-
-The rows stop 10 um inside the outline, which takes 0.042 mm\ :sup:`2`
-off the L. The row area left free by macros and halos is therefore
-1.357 - 0.398 - 0.101 = 0.857 mm\ :sup:`2`, and 0.468 mm\ :sup:`2` of
-cells fill 54.5% of it. The rule below counts the whole L, so the placed
-utilisation reads about 2.5 points above 52%.
-
-At RTL freeze the outline is fixed from the synthesised cell area with scan
-flops, ``A_cell``. With width ``W``, height ``H = W / 1.5`` and a notch of
-``0.4 W`` by ``0.45 H``, the core is ``0.82 W H``. With the macro area
-``A_macro = 0.398`` mm\ :sup:`2` and the halo area ``A_halo = 0.101``
-mm\ :sup:`2`, the rule ``A_cell = 0.52 (0.82 W H - A_macro - A_halo)``
-gives
+With width ``W``, height ``H = W / 1.5`` and a notch of ``0.4 W`` by
+``0.45 H`` at the north-east corner, the core is
 
 .. code-block:: text
 
-   W = sqrt(1.5 / 0.82 * (A_cell / 0.52 + A_macro + A_halo))
-   H = W / 1.5,  notch 0.4 W wide from x = 0.6 W,  0.45 H high from y = 0.55 H
+   A_core = (W - 20)(H - 20) - 0.4 W x 0.45 H
+   A_cell = 0.52 (A_core - A_macro - A_halo)
 
-For ``A_cell`` = 0.468 mm\ :sup:`2` this returns the working outline
-(1599 um wide), and for 0.45 mm\ :sup:`2` it gives 1580 x 1053 um. The
-west leg must still hold two 256x32 macros side by side with their halos,
-which needs ``0.6 W`` of at least 906.6 um, so ``W`` cannot go below
-1512 um without a new macro arrangement. Below ``W`` = 1600 um the lane
-strip east of the bank columns narrows, and height comes out of the masking
-channel, the band and the gap under the coefficient macros.
+with ``A_macro`` = 397,909 um\ :sup:`2` (six 416.64 x 118.78 um and two
+784.48 x 64.36 um macros) and ``A_halo`` about 92,000 um\ :sup:`2` of rows
+lost around them.
+
+The first synthesis at ``LANES = 8`` gives ``A_cell`` = 504,900 um\ :sup:`2`
+once flops are swapped for scan flops and the buffers that ABC adds are
+removed. That asks for 970,900 um\ :sup:`2` of free core, so
+``A_core`` = 1,460,800 um\ :sup:`2` and ``W`` = 1666 um. We round up to a
+width that the 0.48 um site divides:
+
+==========================  ==============================================  ===============
+Item                        Arithmetic                                      um\ :sup:`2`
+==========================  ==============================================  ===============
+Bounding box                1668 x 1112                                     1,854,816
+Notch                       667.2 x 500.4, from (1000.8, 611.6)             333,867
+Core, 10 um margin          1648 x 1092 - 667.2 x 500.4                     1,465,749
+Macros                      as above                                        397,909
+Free for cells              measured by ``scripts/check_floorplan.py``      976,317
+Cells with scan flops       ``A_cell``                                      504,900
+Starting utilisation        504,900 / 976,317                               51.7%
+==========================  ==============================================  ===============
+
+The working outline of the first trial runs, 1600 x 1066 um, left
+855,708 um\ :sup:`2` free, and the same cells filled 59.0% of it. The west
+leg must hold two 256x32 macros side by side with their halos, which needs
+``0.6 W`` of at least 906.6 um, so ``W`` cannot go below 1512 um without a
+new macro arrangement.
 
 Timing budgets
 ~~~~~~~~~~~~~~
