@@ -95,3 +95,41 @@ clean:
 .PHONY: test
 test:
 	scripts/test.sh
+
+# scan shift and four-state simulations
+SIMS := build/sims
+SCAN_SIM_INPUT ?= $(OUT)/3_place.odb
+
+.PHONY: scan-sim scan-sim-damaged four-state-sim four-state-sim-damaged
+
+scan-sim: $(SCAN_SIM_INPUT)
+	@mkdir -p $(SIMS)/scan
+	python3 scripts/scan_shift_sim.py --input $< --work $(SIMS)/scan | tee $(SIMS)/scan/scan_sim.txt; exit $${PIPESTATUS[0]}
+
+# Both damaged copies must fail. Swapping SCD between chains 2 and 5 shows in
+# the trace and the shift, and an SCE tied low in chain 3 shows only in the shift.
+scan-sim-damaged: $(SCAN_SIM_INPUT)
+	@mkdir -p $(SIMS)/scan
+	! python3 scripts/scan_shift_sim.py --input $< --work $(SIMS)/scan --damage swap > $(SIMS)/scan/damaged_swap.txt
+	cat $(SIMS)/scan/damaged_swap.txt
+	grep -q "scan_in\[2\] leads to scan_out\[5\]" $(SIMS)/scan/damaged_swap.txt
+	grep -Eq "^2 .* FAIL \(" $(SIMS)/scan/damaged_swap.txt
+	! python3 scripts/scan_shift_sim.py --input $< --work $(SIMS)/scan --damage enable > $(SIMS)/scan/damaged_enable.txt
+	cat $(SIMS)/scan/damaged_enable.txt
+	grep -Eq "^3 .* FAIL \(" $(SIMS)/scan/damaged_enable.txt
+	! grep -q "^trace:" $(SIMS)/scan/damaged_enable.txt
+
+four-state-sim: $(RTL)
+	@mkdir -p $(SIMS)/xsim
+	python3 scripts/four_state_sim.py --lanes $(LANES) --work $(SIMS)/xsim | tee $(SIMS)/xsim/four_state.txt; exit $${PIPESTATUS[0]}
+
+# Both runs must fail and name the unknown output: one without cfg_rst_n,
+# one with m_axis_tready unknown after reset.
+four-state-sim-damaged: $(RTL)
+	@mkdir -p $(SIMS)/xsim
+	! python3 scripts/four_state_sim.py --lanes $(LANES) --work $(SIMS)/xsim --fault no-cfg-reset > $(SIMS)/xsim/damaged_no_cfg_reset.txt
+	cat $(SIMS)/xsim/damaged_no_cfg_reset.txt
+	grep -q "UNKNOWN at .*: reg_ack = x" $(SIMS)/xsim/damaged_no_cfg_reset.txt
+	! python3 scripts/four_state_sim.py --lanes $(LANES) --work $(SIMS)/xsim --fault x-tready > $(SIMS)/xsim/damaged_x_tready.txt
+	cat $(SIMS)/xsim/damaged_x_tready.txt
+	grep -q "UNKNOWN at .*: m_axis_tvalid = x" $(SIMS)/xsim/damaged_x_tready.txt

@@ -41,6 +41,12 @@ step floorplan make check-floorplan
 step floorplan-bad make check-floorplan-damaged
 step early signoff run signoff/campbellite_chn.toml --early build/flow/campbellite_chn/3_place.odb -j "$THREADS"
 
+# own simulations: scan shift on the placed netlist, four-state after reset
+step scan-sim make scan-sim
+step scan-sim-bad make scan-sim-damaged
+step four-state make four-state-sim
+step four-state-bad make four-state-sim-damaged
+
 echo
 if [ "$failed" -ne 0 ]; then
     echo "failed steps: ${failures[*]}"
