@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # The project's test command: model, job list, bench and mutants, the flow
-# through placement with its floorplan check, and the early sign-off.
+# through placement with its floorplan check, the early sign-off, and the
+# scan shift and four-state simulations.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
