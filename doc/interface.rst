@@ -218,7 +218,10 @@ high with ``m_axis_tdata`` and ``m_axis_tdest`` unchanged until the transfer.
 ``s_axis_tready`` is high only while the engine runs (after clearing, before
 a STOP) and the input FIFO (8 samples) has room. The engine starts a frame
 when the input FIFO holds four samples and the output FIFO (32 channel
-samples) has room for the eight that the frame will emit. A stall on
+samples) has room for the eight channel samples that level three will emit
+in that frame. The first two frames after START, in which level three has
+no frame yet, emit nothing and need no room, so they start even while the
+output FIFO is full of samples from the previous run. A stall on
 ``m_axis_tready`` therefore stops the input after at most two frames plus
 the FIFOs' depth, and loses nothing.
 
@@ -409,8 +412,9 @@ How a reset meets an open access:
        reset values, as for any other reset.
    * - ``rst_n`` while the acknowledge is crossing to ``cfg_clk``
      - Either outcome above can occur: ``reg_ack`` for the access performed
-       before the reset, or a replay. After a START both leave the engine
-       stopped, with ERROR set only after a replay.
+       before the reset, or a replay. A reset shorter than the crossing can
+       give both, ``reg_ack`` and then a replay. After a START every outcome
+       leaves the engine stopped, with ERROR set only after a replay.
    * - ``cfg_rst_n`` while an access is open
      - The access is performed whole or not at all. It is never
        acknowledged.
@@ -426,8 +430,10 @@ How a reset meets an open access:
        release.
 
 A request counts as replayed when the ``clk`` side finds it high before it
-has seen the request low after ``rst_n``. A START raised while ``rst_n`` is
-low is therefore refused as well.
+has seen the request low after ``rst_n``. A START raised at least two
+``cfg_clk`` cycles before ``rst_n`` rises is therefore refused as well. One
+raised later can reach the ``clk`` side after its reset has ended, and is then
+performed.
 
 Requests that meet
 ------------------

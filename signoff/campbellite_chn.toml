@@ -45,3 +45,36 @@ reason = "scan flops are swapped in after floorplan and the chains are stitched 
 # power
 [power]
 workload = "test=workload"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets from outside, released through chn_reset_sync in their own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronisers so the tester owns the reset pins, and holds them inactive while shifting"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port_cfg.req_level"]
+reason = "register-port request level, cfg_clk to clk through u_req_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port_core.ack_level"]
+reason = "register-port acknowledge level, clk to cfg_clk through u_ack_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port_cfg.hold_we", "u_reg_port_cfg.hold_addr", "u_reg_port_cfg.hold_wdata"]
+reason = "hold registers load only while no handshake is open and are copied on the clk side when the synchronised request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port_core.core_rdata"]
+reason = "read data loads before the acknowledge rises and is sampled on the cfg_clk side only while the synchronised acknowledge is high"

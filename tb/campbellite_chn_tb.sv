@@ -586,6 +586,9 @@ module campbellite_chn_tb;
     host_wait_ack(acked, ignored, ACK_TIMEOUT);
     if (!acked)
       check_fail("no reg_ack for START");
+
+    // a request held after reg_ack must not start a second access
+    wait_cfg($urandom_range(0, 12));
     host_lower();
     deadline = clk_cycle + 256 + 64;
     expect_status(STATUS_RUNNING | STATUS_CLEARING | other_status, "during the clear after START");
@@ -716,26 +719,30 @@ module campbellite_chn_tb;
     carry_count = 0;
   endtask
 
+  // low for at least low_cycles full cycles
   task automatic pulse_rst_n(input int low_cycles);
     assert_rst_n();
-    wait_clk(low_cycles);
+    wait_clk(low_cycles + 1);
     wait_random_ns(clk_period_ns);
     rst_n = 1'b1;
   endtask
 
-  // The host gives up an access open during cfg_rst_n.
+  // An access open at cfg_rst_n is never acknowledged.
   task automatic assert_cfg_rst_n();
     cfg_rst_n = 1'b0;
     host_open = 1'b0;
   endtask
 
-  task automatic release_cfg_rst_n(input int low_cycles);
+  // The host either drops reg_req in the first cycle of the reset or keeps it
+  // high to the end, and a request still high then is a new access.
+  task automatic release_cfg_rst_n(input int low_cycles, input bit keep);
     wait_cfg(1);
-    if (reg_req)
+    if (reg_req && !keep)
       host_lower();
     wait_cfg(low_cycles);
     wait_random_ns(CFG_PERIOD_NS / 2.0 - 0.5);
     cfg_rst_n = 1'b1;
+    host_open = reg_req;
   endtask
 
   task automatic check_reset_values(input string where);
@@ -758,7 +765,7 @@ module campbellite_chn_tb;
     wait_clk(6);
     stream_checks_on = 1'b1;
     cfg_checks_on = 1'b1;
-    wait_cfg(2);
+    wait_cfg(3);
     #7.1;
     cfg_rst_n = 1'b1;
     wait_clk(3);
@@ -919,10 +926,14 @@ module campbellite_chn_tb;
     return 32'(address) * 32'h9E37_79B9 ^ 32'h5A3C_0F96;
   endfunction
 
-  // The reset falls 1.5 or 8.5 ns after the given falling edge of cfg_clk,
-  // with reg_req held high until it has ended. Reached means reg_ack was still low.
+  // The reset falls 1.5 or 8.5 ns after the given falling edge of cfg_clk, with
+  // reg_req held high until reg_ack. It lasts over 20 clk cycles, longer than
+  // the acknowledge takes to cross, so a reg_ack seen before rst_n ends belongs
+  // to the access performed before the reset and one seen after it to a
+  // replay. Reached means reg_ack was still low when rst_n fell.
   task automatic reset_during_access(input logic [15:0] address, input logic [31:0] data,
-                                     input int delay, input int late, output bit reached);
+                                     input int delay, input int late,
+                                     output bit reached, output bit acked_in_reset);
     bit acked;
     logic [31:0] ignored;
     host_raise(1'b1, address, data);
@@ -931,6 +942,8 @@ module campbellite_chn_tb;
     #(late ? 8.5 : 1.5);
     assert_rst_n();
     wait_clk(20);
+    wait_cfg(1);
+    acked_in_reset = reached && reg_ack;
     wait_random_ns(clk_period_ns);
     rst_n = 1'b1;
     host_wait_ack(acked, ignored, ACK_TIMEOUT);
@@ -939,15 +952,57 @@ module campbellite_chn_tb;
     host_lower();
   endtask
 
+  // replayed, acknowledged during the reset, acknowledged before it
+  int outcome_count [3];
+
+  // Up to 1.5 cfg_clk cycles after reg_req, rst_n reaches the clk side before
+  // it can have acknowledged the access, so the access must be replayed.
+  task automatic classify_reset(input bit reached, input bit acked_in_reset, input int delay,
+                                input string where, output int outcome);
+    outcome = !reached ? 2 : acked_in_reset ? 1 : 0;
+    if (outcome != 0 && delay < 2)
+      check_fail({"access acknowledged without a replay, ", where});
+    outcome_count[outcome]++;
+  endtask
+
+  task automatic report_outcomes(input string access);
+    $display("rst_n during %s: %0d replayed, %0d acknowledged during the reset, %0d before it",
+             access, outcome_count[0], outcome_count[1], outcome_count[2]);
+    if (outcome_count[0] == 0 || outcome_count[1] == 0 || outcome_count[2] == 0)
+      check_fail({"the resets during ", access, " missed a phase of the handshake"});
+    outcome_count = '{default: 0};
+  endtask
+
+  // A request raised in the last cycles of rst_n reaches the clk side after
+  // its reset and is a new access, so we raise it eight cfg_clk cycles early.
+  task automatic access_in_reset(input logic [15:0] address, input logic [31:0] data);
+    bit acked;
+    logic [31:0] ignored;
+    assert_rst_n();
+    wait_clk(4);
+    host_raise(1'b1, address, data);
+    wait_cfg(8);
+    wait_random_ns(CFG_PERIOD_NS);
+    rst_n = 1'b1;
+    host_wait_ack(acked, ignored, ACK_TIMEOUT);
+    if (!acked)
+      check_fail($sformatf("no reg_ack for an access to 0x%04x raised during rst_n", address));
+    host_lower();
+  endtask
+
   task automatic test_reset_clk();
     int plan;
     int other;
     int word;
+    int outcome;
     logic [31:0] value;
     logic [31:0] ignored;
     bit acked;
     bit reached;
-    string note;
+    bit acked_in_reset;
+    bit saw_running;
+    bit saw_draining;
+    string where;
 
     load_case("smoke");
     set_watchdog(80, 4);
@@ -955,7 +1010,9 @@ module campbellite_chn_tb;
     other = (plan + 1) % 4;
     load_plan(plan, plan);
 
-    // each pulse lands at a random phase in mid-traffic, while the host writes another plan
+    // Each pulse lands at a random phase in mid-traffic, while the host writes
+    // another plan. In odd rounds the output is held first, so that a channel
+    // sample is waiting on m_axis_tvalid when rst_n falls.
     for (int round = 0; round < 4; round++) begin
       configure(case_tree, plan);
       restart_stream(input_count, output_count);
@@ -973,7 +1030,17 @@ module campbellite_chn_tb;
           end
         begin
           wait_random_ns(3000.0);
-          pulse_rst_n($urandom_range(3, 30));
+          if (round % 2) begin
+            stream_quiet();
+            out_hold_low = 1'b1;
+            wait_clk(2 * frame_cycles);
+            if (!m_axis_tvalid)
+              check_fail("no channel sample waiting before rst_n");
+            wait_random_ns(clk_period_ns / 2.0 - 0.1);
+          end
+          pulse_rst_n($urandom_range(4, 30));
+          stream_quiet();
+          out_hold_low = 1'b0;
         end
       join
     end
@@ -996,32 +1063,44 @@ module campbellite_chn_tb;
     end
 
     // rst_n at every cycle of the wait for reg_ack and for two cycles after it,
-    // with reg_req still high. The access must be performed after the reset
-    // ends, even if it was performed before.
+    // with reg_req still high
+    outcome_count = '{default: 0};
     for (int delay = 0, after = 0; delay < 24 && after < 2; delay++) begin
       for (int late = 0; late < 2; late++) begin
         value = {16'h0b00, 8'(delay), 8'(late)};
-        reset_during_access(REG_SWITCH_FRAME, value, delay, late, reached);
-        note = reached ? "" : ", reg_ack already high";
-        expect_reg(REG_SWITCH_FRAME, value,
-                   $sformatf("SWITCH_FRAME written with rst_n %0d.%0d cycles after reg_req%s", delay, late, note));
+        reset_during_access(REG_SWITCH_FRAME, value, delay, late, reached, acked_in_reset);
+        where = $sformatf("rst_n %0d.%0d cycles after reg_req", delay, late);
+        classify_reset(reached, acked_in_reset, delay, where, outcome);
+        expect_reg(REG_SWITCH_FRAME, outcome == 0 ? value : 0, {"SWITCH_FRAME written with ", where});
       end
       after += !reached;
     end
+    report_outcomes("SWITCH_FRAME writes");
 
-    // a START open during rst_n is acknowledged, refused and flagged
+    // A replayed START is refused and flagged, one acknowledged before the reset
+    // is undone by it.
     for (int delay = 0, after = 0; delay < 24 && after < 2; delay++) begin
       for (int late = 0; late < 2; late++) begin
-        reset_during_access(REG_CONTROL, CONTROL_START, delay, late, reached);
-        note = reached ? "" : ", reg_ack already high";
-        expect_status(STATUS_ERROR, $sformatf("after a START with rst_n %0d.%0d cycles after reg_req%s", delay, late, note));
-        clear_error();
+        reset_during_access(REG_CONTROL, CONTROL_START, delay, late, reached, acked_in_reset);
+        where = $sformatf("rst_n %0d.%0d cycles after reg_req", delay, late);
+        classify_reset(reached, acked_in_reset, delay, where, outcome);
+        expect_status(outcome == 0 ? STATUS_ERROR : 0, {"after a START with ", where});
+        if (outcome == 0)
+          clear_error();
       end
       after += !reached;
     end
+    report_outcomes("START");
     wait_clk(600);
-    expect_status(0, "600 cycles after the replayed STARTs");
-    expect_reg(REG_FRAME, 0, "FRAME after the replayed STARTs");
+    expect_status(0, "600 cycles after the STARTs cut by rst_n");
+    expect_reg(REG_FRAME, 0, "FRAME after the STARTs cut by rst_n");
+
+    // requests raised while rst_n is low count as replays too
+    access_in_reset(REG_CONTROL, CONTROL_START);
+    expect_status(STATUS_ERROR, "after a START raised during rst_n");
+    clear_error();
+    access_in_reset(REG_SWITCH_FRAME, 32'h0000_0c0c);
+    expect_reg(REG_SWITCH_FRAME, 32'h0000_0c0c, "SWITCH_FRAME written by a request raised during rst_n");
 
     // acknowledged with reg_req still high: reg_ack holds through the reset
     word = 64 * other + 8 * 7;
@@ -1060,9 +1139,18 @@ module campbellite_chn_tb;
     expect_reg(REG_SWITCH_FRAME, 32'h0000_0e0e, "SWITCH_FRAME written in the first cycle after rst_n");
     check_reset_values_but_switch_frame();
 
+    // a START in the first cycle after the shortest reset is no replay
+    pulse_rst_n(4);
+    start_engine(0);
+    stop_engine();
+    wait_stopped(saw_running, saw_draining);
+    expect_reg(REG_FRAME, 0, "FRAME after a START and STOP with no input");
+
     // the engine stays stopped until it is configured and started again
-    wait_clk(300);
+    pulse_rst_n(4);
     configure(case_tree, plan);
+    wait_clk(300);
+    expect_status(0, "300 cycles after configuring");
     restart_stream(input_count, output_count);
     start_engine(0);
     set_input_limit(input_count);
@@ -1087,7 +1175,7 @@ module campbellite_chn_tb;
     bit acked;
 
     load_case("smoke");
-    set_watchdog(40, 1);
+    set_watchdog(80, 1);
     plan = case_plan;
     other = (plan + 1) % 4;
     load_plan(plan, plan);
@@ -1105,7 +1193,7 @@ module campbellite_chn_tb;
     wait_random_ns(CFG_PERIOD_NS / 2.0 - 0.5);
     if (!reg_ack) begin
       assert_cfg_rst_n();
-      release_cfg_rst_n($urandom_range(2, 5));
+      release_cfg_rst_n($urandom_range(4, 6), 1'b0);
       reg_read(address, value);
       if (value !== 32'h0bad_cafe && value !== 32'h600d_f00d)
         check_fail($sformatf("coefficient cut by cfg_rst_n reads 0x%08x", value));
@@ -1113,87 +1201,145 @@ module campbellite_chn_tb;
       check_fail("coefficient write acknowledged before cfg_rst_n could cut it");
       host_lower();
     end
+
+    // the same write held through the reset is taken again and acknowledged
+    host_raise(1'b1, address, 32'h0123_4567);
+    wait_cfg($urandom_range(1, 6));
+    wait_random_ns(CFG_PERIOD_NS / 2.0 - 0.5);
+    assert_cfg_rst_n();
+    release_cfg_rst_n($urandom_range(4, 6), 1'b1);
+    host_wait_ack(acked, ignored, ACK_TIMEOUT);
+    if (!acked)
+      check_fail("no reg_ack for a coefficient write held through cfg_rst_n");
+    host_lower();
+    expect_reg(address, 32'h0123_4567, "coefficient written by a request held through cfg_rst_n");
     expect_reg(COEF_MODEL + 16'(64 * plan), coef_model[64 * plan], "word 0 of the running plan");
 
     // A reset at each step of the handshake (request not yet sampled, waiting for
-    // the acknowledge, acknowledged, request dropped), each followed by a read
-    // in the first cycle after the reset.
+    // the acknowledge, acknowledged, request dropped). Either the host drops
+    // reg_req in the reset and reads in the first cycle after it, or reg_req is
+    // high at its end, held from before or raised during it.
     last_value = 0;
     for (int step = 0; step < 4; step++) begin
-      value = 32'h0000_1000 + 32'(step);
-      host_raise(1'b1, REG_SWITCH_FRAME, value);
-      case (step)
-        0: #2;
-        1: begin
-          wait_cfg(2);
-          if (reg_ack)
-            check_fail("reg_ack came within two cycles, the reset misses the wait");
-          wait_random_ns(CFG_PERIOD_NS / 2.0 - 0.5);
+      for (int keep = 0; keep < 2; keep++) begin
+        value = 32'h0000_1000 + 32'(16 * keep + step);
+        host_raise(1'b1, REG_SWITCH_FRAME, value);
+        case (step)
+          0: #2;
+          1: begin
+            wait_cfg(2);
+            if (reg_ack)
+              check_fail("reg_ack came within two cycles, the reset misses the wait");
+            wait_random_ns(CFG_PERIOD_NS / 2.0 - 0.5);
+          end
+          2: begin
+            host_wait_ack(acked, ignored, ACK_TIMEOUT);
+            if (!acked)
+              check_fail("no reg_ack before the reset");
+            wait_cfg(1);
+            #3;
+          end
+          default: begin
+            host_wait_ack(acked, ignored, ACK_TIMEOUT);
+            if (!acked)
+              check_fail("no reg_ack before the reset");
+            host_lower();
+            #15;
+          end
+        endcase
+        assert_cfg_rst_n();
+        if (keep && step == 3) begin
+          value = value + 32'h100;
+          host_raise(1'b1, REG_SWITCH_FRAME, value);
         end
-        2: begin
+        release_cfg_rst_n($urandom_range(4, 6), keep);
+        if (keep) begin
           host_wait_ack(acked, ignored, ACK_TIMEOUT);
           if (!acked)
-            check_fail("no reg_ack before the reset");
-          wait_cfg(1);
-          #3;
-        end
-        default: begin
-          host_wait_ack(acked, ignored, ACK_TIMEOUT);
-          if (!acked)
-            check_fail("no reg_ack before the reset");
+            check_fail($sformatf("no reg_ack for a request high at the end of cfg_rst_n (step %0d)", step));
           host_lower();
-          #15;
         end
-      endcase
-      assert_cfg_rst_n();
-      release_cfg_rst_n($urandom_range(2, 5));
-      reg_read(REG_SWITCH_FRAME, ignored);
-      if (step >= 2 && ignored !== value)
-        check_fail($sformatf("SWITCH_FRAME reads 0x%08x after an acknowledged write of 0x%08x (step %0d)",
-                             ignored, value, step));
-      if (step < 2 && ignored !== value && ignored !== last_value)
-        check_fail($sformatf("SWITCH_FRAME reads 0x%08x after a write cut by cfg_rst_n, expected 0x%08x or 0x%08x (step %0d)",
-                             ignored, last_value, value, step));
-      last_value = ignored;
+        reg_read(REG_SWITCH_FRAME, ignored);
+        if ((keep || step >= 2) && ignored !== value)
+          check_fail($sformatf("SWITCH_FRAME reads 0x%08x after an acknowledged write of 0x%08x (step %0d)",
+                               ignored, value, step));
+        if (!keep && step < 2 && ignored !== value && ignored !== last_value)
+          check_fail($sformatf("SWITCH_FRAME reads 0x%08x after a write cut by cfg_rst_n, expected 0x%08x or 0x%08x (step %0d)",
+                               ignored, last_value, value, step));
+        last_value = ignored;
+      end
     end
 
-    // a request raised during the reset and held after it is not taken
-    wait_random_ns(CFG_PERIOD_NS / 2.0);
-    assert_cfg_rst_n();
-    host_raise(1'b1, REG_SWITCH_FRAME, 32'h0000_dead);
-    host_open = 1'b0;
-    wait_cfg(3);
-    wait_random_ns(CFG_PERIOD_NS);
-    cfg_rst_n = 1'b1;
-    wait_cfg(40);
-    host_lower();
-    wait_cfg(3);
-    reg_read(REG_SWITCH_FRAME, value);
-    if (value !== last_value)
-      check_fail($sformatf("SWITCH_FRAME reads 0x%08x after a request raised in cfg_rst_n and held, expected 0x%08x",
-                           value, last_value));
-    last_value = value;
-
-    // a request open before the reset and held through it: at most the first access, never acknowledged
-    host_raise(1'b1, REG_SWITCH_FRAME, 32'h0000_beef);
-    #2;
-    assert_cfg_rst_n();
-    wait_cfg(3);
-    wait_random_ns(CFG_PERIOD_NS);
-    cfg_rst_n = 1'b1;
-    wait_cfg(40);
-    host_lower();
-    wait_cfg(3);
-    reg_read(REG_SWITCH_FRAME, value);
-    if (value !== last_value && value !== 32'h0000_beef)
-      check_fail($sformatf("SWITCH_FRAME reads 0x%08x after a request held through cfg_rst_n", value));
-
     expect_status(STATUS_RUNNING, "after the cfg_rst_n pulses");
+    finish_stream(0);
+
+    // A START held through cfg_rst_n is taken again after the reset and
+    // refused, so the case runs once from the first START.
+    restart_stream(input_count, output_count);
+    host_raise(1'b1, REG_CONTROL, CONTROL_START);
+    clear_guard_cycle = clk_cycle + 256;
+    engine_stopped = 1'b0;
+    host_wait_ack(acked, ignored, ACK_TIMEOUT);
+    if (!acked)
+      check_fail("no reg_ack for START");
+    wait_cfg($urandom_range(0, 3));
+    #3;
+    assert_cfg_rst_n();
+    release_cfg_rst_n($urandom_range(4, 6), 1'b1);
+    host_wait_ack(acked, ignored, ACK_TIMEOUT);
+    if (!acked)
+      check_fail("no reg_ack for a START held through cfg_rst_n");
+    host_lower();
+    reg_read(REG_STATUS, value);
+    if ((value & ~STATUS_CLEARING) !== (STATUS_RUNNING | STATUS_ERROR))
+      check_fail($sformatf("STATUS reads 0x%02x after a START held through cfg_rst_n", value));
+    clear_error();
+    set_input_limit(input_count);
     finish_stream(0);
   endtask
 
   // L of 5 at splitter 3, 1 at splitter 0, 0 at splitter 6
   logic [31:0] bad_tree_values [3] = '{32'h0009_2a92, 32'h0009_2491, 32'h0001_2492};
+
+  // The old plan is busy while its frames drain through levels two and three,
+  // and takes writes again once level three is done with it. Every plan holds a
+  // copy of the case's plan, and the word is restored to keep the stream exact.
+  task automatic switch_and_drain(input int frame, input int old_plan, input int new_plan);
+    logic [15:0] address;
+    logic [31:0] original;
+    address = COEF_MODEL + 16'(64 * old_plan + 8 * 5 + 6);
+    original = coef_model[64 * case_plan + 8 * 5 + 6];
+    set_input_limit(4 * (frame + 1));
+    wait_cfg(1);
+    reg_write(address, ~original);
+    poll_frame(frame + 1);
+    wait_clk(2 * frame_cycles);
+    expect_status(STATUS_RUNNING | STATUS_ERROR, $sformatf("after a write to plan %0d at level two", old_plan));
+    clear_error();
+    expect_reg(REG_SWITCHED_AT, frame, "SWITCHED_AT");
+    expect_reg(REG_PLAN_ACTIVE, new_plan, "PLAN_ACTIVE after the switch");
+    reg_write(address, ~original);
+    expect_status(STATUS_RUNNING | STATUS_ERROR, $sformatf("after a write to plan %0d waiting for level three", old_plan));
+    clear_error();
+    reg_write(COEF_MODEL + 16'(64 * new_plan), ~coef_model[64 * case_plan]);
+    expect_status(STATUS_RUNNING | STATUS_ERROR, $sformatf("after a write to the new active plan %0d", new_plan));
+    clear_error();
+
+    // the write lands while level three runs the last old frame alone
+    set_input_limit(4 * (frame + 2));
+    wait_cfg(1);
+    reg_write(address, ~original);
+    expect_status(STATUS_RUNNING | STATUS_ERROR, $sformatf("after a write to plan %0d at level three", old_plan));
+    expect_reg(address, original, $sformatf("word of draining plan %0d after refused writes", old_plan));
+    clear_error();
+
+    pause_at_frame(frame + 2);
+    reg_write(address, ~original);
+    expect_status(STATUS_RUNNING, $sformatf("after a write to drained plan %0d", old_plan));
+    expect_reg(address, ~original, $sformatf("word of drained plan %0d", old_plan));
+    reg_write(address, original);
+    expect_reg(address, original, $sformatf("word of drained plan %0d restored", old_plan));
+  endtask
 
   task automatic test_collisions();
     int plan;
@@ -1207,7 +1353,7 @@ module campbellite_chn_tb;
     logic [31:0] bad_tree;
 
     load_case("smoke");
-    set_watchdog(60, 3);
+    set_watchdog(60, 5);
     plan = case_plan;
     pending = (plan + 1) % 4;
     idle = (plan + 2) % 4;
@@ -1228,6 +1374,11 @@ module campbellite_chn_tb;
     expect_reg(COEF_MODEL + 16'(64 * idle + 56), 32'h7777_0007, "model word of splitter 7");
     expect_reg(COEF_MASK + 16'(64 * idle + 7), 32'h8888_0008, "mask word 7");
     expect_status(0, "after writes to unlisted addresses");
+
+    // TREE takes only its own writes, even of data that would be a legal TREE
+    reg_write(REG_SWITCH_FRAME, 32'h0012_4924);
+    reg_write(COEF_MODEL + 16'(64 * idle + 57), 32'h0009_b6db);
+    expect_reg(REG_TREE, TREE_RESET, "TREE after writes of legal TREE values elsewhere");
 
     // a host that drops reg_req early still gets its access, and a one-cycle reg_ack
     host_raise(1'b1, REG_SWITCH_FRAME, 32'h0000_0d0d);
@@ -1311,33 +1462,34 @@ module campbellite_chn_tb;
     expect_reg(address, original, "pending plan word restored");
     expect_status(STATUS_RUNNING | STATUS_PENDING, "after writes to the pending plan");
 
-    // the old plan is busy while its frames drain through levels two and three
-    address = COEF_MODEL + 16'(64 * plan + 8 * 5 + 6);
-    original = coef_model[64 * plan + 8 * 5 + 6];
-    set_input_limit(4 * (frame + 1));
-    wait_cfg(1);
-    reg_write(address, ~original);
-    poll_frame(frame + 1);
-    wait_clk(2 * frame_cycles);
-    expect_status(STATUS_RUNNING | STATUS_ERROR, "after a write to the plan at level two");
-    clear_error();
-    expect_reg(REG_SWITCHED_AT, frame, "SWITCHED_AT");
-    expect_reg(REG_PLAN_ACTIVE, pending, "PLAN_ACTIVE after the switch");
-    reg_write(address, ~original);
-    expect_status(STATUS_RUNNING | STATUS_ERROR, "after a write to the plan at level three");
-    expect_reg(address, original, "draining plan word after refused writes");
-    clear_error();
-    reg_write(COEF_MODEL + 16'(64 * pending), ~coef_model[64 * plan]);
-    expect_status(STATUS_RUNNING | STATUS_ERROR, "after a write to the new active plan");
-    clear_error();
+    switch_and_drain(frame, plan, pending);
 
-    // once level three is done with it, the old plan takes writes again
-    pause_at_frame(frame + 2);
-    reg_write(address, ~original);
-    expect_status(STATUS_RUNNING, "after a write to the drained plan");
-    expect_reg(address, ~original, "drained plan word");
-    reg_write(address, original);
-    expect_reg(address, original, "drained plan word restored");
+    // every other plan number drains the same way
+    load_plan(idle, plan);
+    load_plan((plan + 3) % 4, plan);
+    for (int i = 1; i < 4; i++) begin
+      frame += 2;
+      arm_switch(frame, (plan + i + 1) % 4);
+      switch_and_drain(frame, (plan + i) % 4, (plan + i + 1) % 4);
+    end
+
+    // A switch at every frame, so that a plan run for one frame is busy at
+    // level two while level three runs the plan before it.
+    frame += 2;
+    original = coef_model[64 * plan + 8 * 5 + 6];
+    for (int i = 1; i < 6; i++) begin
+      arm_switch(frame, (plan + i) % 4);
+      address = COEF_MODEL + 16'(64 * ((plan + i - 1) % 4) + 8 * 5 + 6);
+      set_input_limit(4 * (frame + 1));
+      wait_cfg(1);
+      reg_write(address, ~original);
+      expect_status(STATUS_RUNNING | STATUS_ERROR, $sformatf("after a write to plan %0d at level two", (plan + i - 1) % 4));
+      expect_reg(address, original, $sformatf("word of plan %0d after a refused write", (plan + i - 1) % 4));
+      clear_error();
+      frame++;
+      pause_at_frame(frame);
+      expect_reg(REG_SWITCHED_AT, frame - 1, "SWITCHED_AT");
+    end
 
     set_input_limit(input_count);
     finish_stream(0);
