@@ -10,7 +10,10 @@ Campbellite-CHN interface describe the fixed design.
 
 A row is closed when the test or run in its "Covered by" column passes. The
 bench runs are those of the self-checking testbench, and the model tests are
-in ``model/test_chn_model.py``.
+in ``model/test_chn_model.py``. The status below is that of the sign-off bench
+check with all twelve runs passing, the model tests, the job-list check and
+the placement of the 1668 x 1112 um outline. The netlist runs (gate-level
+simulation of the same bench) have not been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +35,7 @@ in ``model/test_chn_model.py``.
        The job list is checked against ring capacity.
      - Runs ``lmix_a`` (``L = 3`` at level two) and ``lmix_c`` (``L = 2``
        at level two). ``scripts/check_job_list.py`` at ``L`` = 2, 3 and 4.
-     - open
+     - closed
    * - R2
      - Both children of a splitter get the same sample index and, at equal
        ``L``, the same bank parity. Both write-backs then fell on one
@@ -42,7 +45,7 @@ in ``model/test_chn_model.py``.
        the job list reserves both bank cycles.
      - ``scripts/check_job_list.py`` at ``L`` = 2, 3 and 4. Run ``lmix_b``
        (equal ``L`` on siblings).
-     - open
+     - closed
    * - R3
      - The odd masking form counted its centre tap twice. With
        ``ma[6] = 0.5``, ``y[6] = 0.25`` and everything else zero, the output
@@ -52,7 +55,7 @@ in ``model/test_chn_model.py``.
        and their mirror is not read.
      - Run ``impulse``. Model tests ``test_model_centre_tap_counted_once``
        and ``test_mask_impulse_response_and_centre_tap``.
-     - open
+     - closed
    * - R4
      - A 14-tap symmetric masking filter delays the low band by 15L + 6.5
        samples. No integer ``D`` then makes the high band complementary,
@@ -62,7 +65,7 @@ in ``model/test_chn_model.py``.
        ``D = 15L + 6``.
      - Model test ``test_bands_add_up_to_delayed_input`` (low plus high
        equals the delayed input before rounding).
-     - open
+     - closed
    * - R5
      - Levels one and two run masking at even outputs only. A centre copy
        made when tap 6 is read would carry only every other sample into
@@ -72,7 +75,7 @@ in ``model/test_chn_model.py``.
        tap 6 from ``u_mask0`` and a write to ``u_mask1``.
      - Runs ``workload``, ``lmix_a``, ``lmix_b`` and ``lmix_c``, bit-exact
        at levels one and two.
-     - open
+     - closed
    * - R6
      - The register-port handshake did not survive a reset of one side. A
        ``cfg_rst_n`` while a coefficient write waited let the ``clk`` side
@@ -88,7 +91,7 @@ in ``model/test_chn_model.py``.
      - Runs ``reset_cfg`` and ``reset_clk``, with each reset at each
        handshake phase and while an access waits for a coefficient cycle,
        and an access in the first cycle after each reset.
-     - open
+     - closed
    * - R7
      - An asynchronous ``rst_n`` could change an SRAM enable or address
        inside its setup window and overwrite a stored plan.
@@ -97,7 +100,7 @@ in ``model/test_chn_model.py``.
        synchronously. R11 completes this fix.
      - Run ``reset_clk`` (plans read back unchanged after ``rst_n`` pulses
        at random phases in mid-traffic), on RTL and on the netlist.
-     - open
+     - closed on RTL, netlist run open
    * - R8
      - After a switch, levels two and three still read the old plan for up
        to two frames, and a host write to that plan landed at an
@@ -108,7 +111,7 @@ in ``model/test_chn_model.py``.
        finished its last frame.
      - Run ``collisions`` (writes to the active and the draining plan,
        outputs and ERROR checked).
-     - open
+     - closed
    * - R9
      - After reset the engine started by itself, with random or mismatched
        coefficients and tree settings.
@@ -117,7 +120,7 @@ in ``model/test_chn_model.py``.
        starts it, and START clears the delay lines.
      - Runs ``reset_clk`` and ``reset_cfg`` (no transfer before START). The
        four-state simulation (no unknown control output after reset).
-     - open
+     - closed
    * - R10
      - The bottom leg under the notch was loaded to about 79% (lanes 0.132,
        accumulators 0.051, write-back 0.04, FIFOs and registers
@@ -129,7 +132,7 @@ in ``model/test_chn_model.py``.
        stays near 52%.
      - Placement run, with utilisation by region from
        ``scripts/check_floorplan.py`` and the congestion map.
-     - open
+     - open: 47.2% under the notch after placement, congestion map not yet clean
    * - R11
      - The released reset of R7 still asserted asynchronously, so an
        ``rst_n`` edge reached the SRAM pin registers unevenly. The address
@@ -142,7 +145,7 @@ in ``model/test_chn_model.py``.
      - Run ``reset_clk`` (plans read back unchanged after ``rst_n`` pulses
        at random phases during coefficient writes). Static timing of the
        ``rst_sync_n`` paths.
-     - open
+     - closed on RTL, netlist run open
    * - R12
      - The port did not say when ``reg_req`` must fall. A four-phase host
        still holding ``reg_req`` after ``reg_ack`` was taken as a new
@@ -154,7 +157,7 @@ in ``model/test_chn_model.py``.
        and a request held through ``cfg_rst_n`` is not taken.
      - Handshake checks in every bench run. Runs ``reset_cfg`` and
        ``reset_clk``.
-     - open
+     - closed
    * - R13
      - A STOP left up to three samples of an unfinished frame in the input
        FIFO. The next START took them as the start of frame 0, which
@@ -164,7 +167,7 @@ in ``model/test_chn_model.py``.
        and drains levels two and three, and channel samples already queued
        leave normally.
      - Run ``stop_start``.
-     - open
+     - closed
    * - R14
      - A START open when ``rst_n`` asserted was performed after the reset,
        with TREE back at ``L = 2`` for all splitters and PLAN_ACTIVE at 0. The engine
@@ -173,7 +176,7 @@ in ``model/test_chn_model.py``.
      - A START replayed after ``rst_n`` is acknowledged without being
        performed and sets ERROR.
      - Run ``reset_clk``.
-     - open
+     - closed
    * - R15
      - A switch armed for a frame already passed had no defined outcome.
        With FRAME at 100 and SWITCH_FRAME at 3, an equality compare would
@@ -184,7 +187,7 @@ in ``model/test_chn_model.py``.
        the next frame boundary. SWITCHED_AT reads back where the switch
        landed, and a newer PLAN_NEXT replaces a pending one.
      - Runs ``past_switch`` and ``collisions``.
-     - open
+     - closed
 
 Three results of the budget review are not faults but bind the design. The
 accumulate loop closes only with a parallel-prefix adder, so
