@@ -1508,21 +1508,23 @@ module campbellite_chn_tb;
     load_plan(copy, case_plan);
     configure(case_tree, case_plan);
 
-    // nine frames and three samples of the tenth
+    // Nine frames and three samples of the tenth. The output stalls once
+    // frame four has left, so frames five and six wait in the output FIFO.
     frames = 9;
     restart_stream(4 * frames + 3, 8 * frames);
     start_engine(0);
+    pause_at_frame(frames - 2);
+    stream_quiet();
+    out_hold_low = 1'b1;
     set_input_limit(4 * frames + 3);
     wait_inputs(4 * frames + 3);
     poll_frame(frames);
     wait_clk(2 * frame_cycles);
-    if (out_index != 8 * (frames - 2))
-      check_fail($sformatf("%0d channel samples out before STOP, expected %0d", out_index, 8 * (frames - 2)));
+    if (out_index != 8 * (frames - 4))
+      check_fail($sformatf("%0d channel samples out before STOP, expected %0d", out_index, 8 * (frames - 4)));
 
-    // The drain runs against a stalled output, so its samples are still in the
-    // output FIFO when the engine stops and must leave after the next START.
-    stream_quiet();
-    out_hold_low = 1'b1;
+    // The drain adds frames seven and eight, so the engine stops with the
+    // output FIFO full, and all 32 samples must leave after the next START.
     stop_engine();
     wait_stopped(saw_running, saw_draining);
     if (!saw_running || !saw_draining)
@@ -1532,19 +1534,29 @@ module campbellite_chn_tb;
     reg_write(REG_CONTROL, CONTROL_STOP);
     expect_status(0, "after STOP while stopped");
     expect_reg(REG_FRAME, frames, "FRAME after STOP while stopped");
-    if (out_index != 8 * (frames - 2) || !m_axis_tvalid)
+    if (out_index != 8 * (frames - 4) || !m_axis_tvalid)
       check_fail("drained samples not held in the output FIFO during the stall");
 
     // START drops the partial frame and runs the case from sample 0. A switch
     // armed while stopped stays armed; its plan is a copy of the running one.
     arm_switch(5, copy);
     restart_stream(input_count, output_count);
-    if (carry_count != 16)
-      check_fail($sformatf("%0d drained samples due, expected 16", carry_count));
+    if (carry_count != 32)
+      check_fail($sformatf("%0d drained samples due, expected 32", carry_count));
     start_engine(STATUS_PENDING);
+
+    // With the output FIFO still full, frames 0 and 1 start because they emit
+    // nothing, and frame 2 waits for room. The input FIFO then fills behind them.
+    set_input_limit(input_count);
+    poll_frame(2);
+    wait_clk(8 * frame_cycles);
+    expect_reg(REG_FRAME, 2, "FRAME with the output FIFO full after START");
+    if (in_index != 16)
+      check_fail($sformatf("%0d input samples accepted with the output FIFO full, expected 16", in_index));
+    if (carry_count != 32 || out_index != 0)
+      check_fail("channel samples left while m_axis_tready was low");
     stream_quiet();
     out_hold_low = 1'b0;
-    set_input_limit(input_count);
     wait_switch(5, copy);
     finish_stream(0);
 
@@ -1626,7 +1638,10 @@ module campbellite_chn_tb;
       "lmix_a": run_case("lmix_a", 1'b0);
       "lmix_b": run_case("lmix_b", 1'b0);
       "lmix_c": run_case("lmix_c", 1'b0);
-      "saturate": run_case("saturate", 1'b0);
+      "saturate": begin
+        run_case("saturate", 1'b0);
+        run_case("roundup", 1'b0);
+      end
       "impulse": run_case("impulse", 1'b0);
       "backpressure": test_backpressure();
       "reset_clk": test_reset_clk();
