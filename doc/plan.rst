@@ -498,6 +498,17 @@ Static IR drop is at most 3% of the supply on each of ``VDD`` and ``VSS``
 workload and the supply fed at the TopMetal1 pins. This is the block's
 share. The chip's drop on TopMetal2 adds to it.
 
+RTL freeze
+----------
+
+The RTL is frozen. The bench passes all twelve runs bit for bit against the
+model, with 100% of lines and 99.7% of branches covered and the mutant bars
+met, the synthesised netlist passes the same runs from random and all-ones
+starts, and placement meets the slow-corner setup budget. The outline below
+was computed from that RTL's cell area and is now fixed. From here on an RTL
+change needs a reason from a report, a review finding or a failing test, and
+the outline stays as it is.
+
 Derived sizes and margins
 -------------------------
 

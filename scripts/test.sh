@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# The project's test command: model, job list, bench and mutants, the flow
+# The project's test command: model, job list, bench, coverage and mutants, the flow
 # through placement with its floorplan check, the early sign-off, and the
 # scan shift and four-state simulations.
 set -uo pipefail
@@ -33,8 +33,8 @@ step model python3 -m pytest -q model
 step job-list python3 scripts/check_job_list.py
 step job-list-bad fails python3 scripts/check_job_list.py tests/cases/job_list_bad.sv
 
-# bench and mutants on the RTL
-step function signoff run signoff/campbellite_chn.toml --only lock,design,bench,mutants -j "$THREADS" --out build/signoff/test-function
+# bench, coverage and mutants on the RTL
+step function signoff run signoff/campbellite_chn.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out build/signoff/test-function
 
 # flow through placement, then its targets and the early sign-off
 step place make place THREADS="$THREADS"

@@ -78,3 +78,14 @@ reason = "hold registers load only while no handshake is open and are copied on 
 scheme = "qualified"
 from = ["u_reg_port_core.core_rdata"]
 reason = "read data loads before the acknowledge rises and is sampled on the cfg_clk side only while the synchronised acknowledge is high"
+
+# outline, fixed at RTL freeze by the 52% rule of the plan
+[[goal]]
+figure = "die_width_um"
+min = 1668
+max = 1668
+
+[[goal]]
+figure = "die_height_um"
+min = 1112
+max = 1112

@@ -13,15 +13,17 @@ The picture shows the placed block on its 1668 x 1112 um outline. The
 north-east notch is kept empty for the down-converter, the SRAMs sit in both
 legs, and the TopMetal1 supply straps run north to south.
 
-The block is not signed off yet. It has been taken through placement. Clock
-trees, routing, GDS and the whole sign-off run are the next work.
+The block is not signed off yet. The RTL is frozen, and the block has been
+taken through placement on the outline that the 52% rule gives. Clock trees,
+routing, GDS and the whole sign-off run are the next work.
 
 ## Targets and results
 
 | Target | Requirement | Measured | Where |
 |---|---|---|---|
 | Throughput | one input per 256/LANES cycles, one channel sample per 128/LANES | LANES = 8: 32 and 16 cycles | bench run `workload`, sign-off bench check |
-| Bit-exact against the model | every channel sample | all twelve bench runs | `signoff run ... --only lock,design,bench` |
+| Bit-exact against the model | every channel sample | all twelve bench runs, on RTL and on the synthesised netlist | `signoff run ... --only lock,design,bench` and `--only gatesim` (synthesised half) |
+| Coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 100% of lines, 99.7% of branches; 29 of 30 and 20 of 20 | `signoff run ... --only coverage,mutants` |
 | Size | about 32,000 cells | 32,496 cells after synthesis, 26,395 without buffers | `make synth`, `reports/synth_stat.txt` |
 | Compute clock | 7.518 ns at slow, 1.08 V, 125 C, 5% OCV | placed, ideal clocks: worst setup slack +0.222 ns | `make place`, `reports/timing_groups.txt` |
 | Starting utilisation | 52% of the area macros and halos leave free | 51.7% | `make check-floorplan` |
@@ -58,11 +60,26 @@ The test command is
     make test
 
 It runs the model's tests, the job-list check (and its failure on a broken
-list), the bench and mutants through `signoff`, the flow through placement,
-the floorplan check (and its failure on a damaged database), and
-`signoff run --early` on the placed database. It ends with a line
+list), the bench, coverage and mutants through `signoff`, the flow through
+placement, the floorplan check (and its failure on a damaged database),
+`signoff run --early` on the placed database, and the project's own scan
+shift simulation through all eight chains and four-state simulation after
+reset (each also run once on a damaged input, where it must fail). It ends with a line
 `test: N passed, N failed`.
 
 Stages of the flow are `make synth`, `make floorplan` and `make place`. Each
 saves its database in `build/flow/campbellite_chn/` and reruns only when the
 content of its inputs changes. `THREADS` pins the thread count (default 8).
+
+## Checks of our own
+
+`signoff` does not trace scan chains or run a four-state simulation, so the
+project has two short scripts for them. `make scan-sim` writes the netlist
+from the placed database, traces each chain from `scan_in[i]` to
+`scan_out[i]`, and shifts a walking one and a PRBS-15 pattern through all
+eight chains at gate level in Icarus. `make four-state-sim` runs Icarus on
+the RTL and checks that no control output is unknown after reset. Icarus
+cannot read the job-list package's array parameters, so that run simulates
+the RTL as elaborated by the synthesis front end (Yosys with `read_slang`,
+before mapping), which is more pessimistic about unknown selects than a
+simulation of the source would be.
