@@ -19,7 +19,9 @@ CLOCK_PS ?= 7518
 
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-MACRO_LIBS := $(foreach macro,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist,$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+MACRO_LIBS := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+PYTHON_EXE ?= python3
 
 export DESIGN LANES THREADS FLOW_HOME PDK_ROOT BLOCK_DIR FLOW_LIB CLOCK_PS CELL_LIB MACRO_LIBS
 export TOP := $(DESIGN)
@@ -36,7 +38,7 @@ STAMP := python3 scripts/stamp.py
 COMMON := $(FLOW_LIB)/common.tcl $(BLOCK_DIR)/setup.tcl
 SDC := constraints/$(DESIGN).func.sdc
 
-.PHONY: all synth floorplan place check-floorplan check-floorplan-damaged picture clean FORCE
+.PHONY: all synth floorplan place cts grt route finish check-floorplan check-floorplan-damaged picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -44,6 +46,10 @@ all: place
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_floorplan.odb
 place: $(OUT)/3_place.odb
+cts: $(OUT)/4_cts.odb
+grt: $(OUT)/5_1_grt.odb
+route: $(OUT)/5_2_route.odb
+finish: $(OUT)/6_final.gds $(REPORTS)/6_final.png
 
 # Each stage reruns when the hash of its inputs changes, not their dates.
 $(OUT)/1_synth.inputs: FORCE
@@ -54,6 +60,20 @@ $(OUT)/2_floorplan.inputs: $(OUT)/1_synth.v FORCE
 
 $(OUT)/3_place.inputs: $(OUT)/2_floorplan.odb FORCE
 	@$(STAMP) $@ $< $(COMMON) $(SDC) $(FLOW_LIB)/place.tcl $(FLOW_LIB)/scan_stitch.tcl $(FLOW_LIB)/timing_report.tcl
+
+TIMING_REPORTS := $(FLOW_LIB)/timing_report.tcl $(FLOW_LIB)/clock_report.tcl
+
+$(OUT)/4_cts.inputs: $(OUT)/3_place.odb FORCE
+	@$(STAMP) $@ $< $(COMMON) $(SDC) $(FLOW_LIB)/cts.tcl $(FLOW_LIB)/cts_repair.tcl $(BLOCK_DIR)/clock.tcl $(TIMING_REPORTS)
+
+$(OUT)/5_1_grt.inputs: $(OUT)/4_cts.odb FORCE
+	@$(STAMP) $@ $< $(COMMON) $(SDC) $(FLOW_LIB)/grt.tcl $(TIMING_REPORTS)
+
+$(OUT)/5_2_route.inputs: $(OUT)/5_1_grt.odb FORCE
+	@$(STAMP) $@ $< $(COMMON) $(SDC) $(FLOW_LIB)/route.tcl
+
+$(OUT)/6_final.inputs: $(OUT)/5_2_route.odb FORCE
+	@$(STAMP) $@ $< $(COMMON) $(SDC) constraints/$(DESIGN).shift.sdc $(FLOW_LIB)/finish.tcl $(FLOW_LIB)/shift_report.tcl $(TIMING_REPORTS)
 
 $(OUT)/1_synth.v: $(OUT)/1_synth.inputs
 	@mkdir -p $(REPORTS) $(LOGS)
@@ -66,6 +86,44 @@ $(OUT)/2_floorplan.odb: $(OUT)/2_floorplan.inputs
 $(OUT)/3_place.odb: $(OUT)/3_place.inputs
 	@mkdir -p $(REPORTS) $(LOGS)
 	$(OPENROAD) -log $(LOGS)/3_place.log $(FLOW_LIB)/place.tcl
+
+# The tree is built in a session of its own, since the tree builder cannot
+# run with the second corner that repair needs.
+$(OUT)/4_cts.odb: $(OUT)/4_cts.inputs
+	@mkdir -p $(REPORTS) $(LOGS)
+	$(OPENROAD) -log $(LOGS)/4_1_cts.log $(FLOW_LIB)/cts.tcl
+	$(OPENROAD) -log $(LOGS)/4_2_cts.log $(FLOW_LIB)/cts_repair.tcl
+
+# Global route runs in the GUI, offscreen, for its congestion map.
+GUI := mkdir -p $(OUT)/runtime && chmod 700 $(OUT)/runtime && QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(OUT)/runtime
+
+$(OUT)/5_1_grt.odb: $(OUT)/5_1_grt.inputs
+	@mkdir -p $(REPORTS) $(LOGS)
+	$(GUI) $(OPENROAD) -gui -log $(LOGS)/5_1_grt.log $(FLOW_LIB)/grt.tcl
+
+$(OUT)/5_2_route.odb: $(OUT)/5_2_route.inputs
+	@mkdir -p $(REPORTS) $(LOGS)
+	$(OPENROAD) -log $(LOGS)/5_2_route.log $(FLOW_LIB)/route.tcl
+
+$(OUT)/6_final.odb: $(OUT)/6_final.inputs
+	@mkdir -p $(REPORTS) $(LOGS)
+	$(OPENROAD) -log $(LOGS)/6_final.log $(FLOW_LIB)/finish.tcl
+	$(OPENROAD) -log $(LOGS)/6_shift.log $(FLOW_LIB)/shift_report.tcl
+
+$(OUT)/6_final.def $(OUT)/6_final.v: $(OUT)/6_final.odb
+
+# The GDS is streamed from the DEF with the platform's layer map and every
+# LEF by its full path, and the cell and SRAM layouts merged in.
+$(OUT)/6_final.gds: $(OUT)/6_final.def scripts/stream_gds.py
+	$(PYTHON_EXE) scripts/stream_gds.py --def $< --top $(DESIGN) \
+		--tech $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+		--lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+			$(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef) \
+		--gds $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds) \
+		--out $@ | tee $(LOGS)/6_gds.log; exit $${PIPESTATUS[0]}
+
+$(REPORTS)/6_final.png: $(OUT)/6_final.odb $(FLOW_LIB)/picture.tcl
+	$(GUI) ODB=$< IMAGE=$@ openroad -no_init -no_splash -gui -exit $(FLOW_LIB)/picture.tcl
 
 # floorplan and scan targets on the placed design
 CHECK_FLOORPLAN := openroad -python -no_splash -exit scripts/check_floorplan.py --setup $(BLOCK_DIR)/setup.tcl --floorplan $(OUT)/2_floorplan.odb

@@ -3,6 +3,7 @@
 # design
 set design campbellite_chn
 set sdc_func constraints/campbellite_chn.func.sdc
+set sdc_shift constraints/campbellite_chn.shift.sdc
 set async_inputs {rst_n cfg_rst_n}
 
 # kit views
@@ -11,6 +12,16 @@ set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set macro_masters {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
 set slow_corner slow_1p08V_125C
 set site CoreSite
+
+# Corners after placement, each with its cell and SRAM views. The SRAMs are
+# characterised at -55 C where the cells stop at -40 C.
+set corners {
+    slow {slow_1p08V_125C slow_1p08V_125C}
+    fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+
+# the platform's list of cells that no repair may add
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # outline
 # The block is an L. Its north-east notch holds the down-converter and is
@@ -83,3 +94,32 @@ set register_groups {
 
 # scan: chains per clock, numbered in this order
 set scan_chains {clk 7 cfg_clk 1}
+
+# clock tree
+# Clock wires are estimated on Metal4, where the tree's trunks run.
+set clock_layer Metal4
+
+# timing repair after the tree
+# Sign-off extracts its own parasitics and reads hold a few tens of
+# picoseconds worse than the flow's estimate, so hold is repaired to 0.1 ns.
+set setup_margin 0.05
+set hold_margin 0.1
+
+# global route
+# Metal2 and Metal3 carry most pin access and are reserved more heavily than
+# the layers above, which keeps the detailed router out of crowded tiles.
+set layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+
+# The strip between the bank columns and the notch is the only way between
+# the coefficient channel and the bottom leg, so the router may fill more of
+# its tracks.
+set region_adjustments {
+    {906.6 611.6 1000.8 1102} {Metal2 0.2 Metal3 0.15 Metal4 0.05 Metal5 0.05}
+}
+set overflow_limit 0
+set diode_cell sg13g2_antennanp
+set antenna_iterations 5
+
+# filler cells
+# Decap cells are left out because their Metal1 breaks the kit's M1.b rule.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -114,3 +114,27 @@ proc check_constrained {file} {
         error "timing setup is incomplete ([llength $problems] items, see $file): [lindex $problems 0]"
     }
 }
+
+# Stages from the clock tree on time the slow and the fast corner together,
+# each with the cells and SRAMs at its own voltage and temperature.
+proc read_corner_views {} {
+    global platform_dir sram_dir macro_masters corners
+    define_corners {*}[dict keys $corners]
+    dict for {corner views} $corners {
+        lassign $views cell_view macro_view
+        read_liberty -corner $corner $platform_dir/lib/sg13g2_stdcell_$cell_view.lib
+        foreach master $macro_masters {
+            read_liberty -corner $corner $sram_dir/lib/${master}_$macro_view.lib
+        }
+    }
+}
+
+# Constraints on a built tree. The port budgets then count from the mean
+# clock arrival at the registers. The scan enable is freed so that the shift
+# paths into every SCD pin get hold repair beside the functional ones.
+proc read_constraints_with_tree {} {
+    global sdc_func
+    set ::clock_tree_built 1
+    read_constraints $sdc_func
+    unset_case_analysis [get_ports scan_en]
+}

@@ -24,17 +24,20 @@ foreach {group patterns} $register_groups {
 group_path -name port_in -from [all_inputs]
 group_path -name port_out -to [all_outputs]
 
-set summary [open $reports/timing_groups.txt w]
-puts $summary [format "%-12s %10s %10s %10s" group endpoints wns_ns tns_ns]
-foreach group [list sram_read {*}[dict keys $register_groups] port_in port_out] {
-    report_checks -path_delay max -path_group $group -format full_clock_expanded \
-        -fields {slew capacitance fanout} -digits 3 > $reports/timing_$group.txt
-    report_checks -path_delay max -path_group $group -format end \
-        -group_path_count 100000 -endpoint_path_count 1 -digits 4 > $reports/timing_${group}_endpoints.txt
+# Stages after the tree set timing_corners and timing_dir, and get a file
+# for each corner and a line for hold. Placement has the slow corner only.
+if {![info exists timing_corners]} {
+    set timing_corners {{}}
+}
+if {![info exists timing_dir]} {
+    set timing_dir $reports
+}
+
+proc endpoint_slacks {file} {
     set count 0
     set worst inf
     set total 0.0
-    set channel [open $reports/timing_${group}_endpoints.txt]
+    set channel [open $file]
     foreach line [split [read $channel] "\n"] {
         if {![regexp {\s(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)(\s+\(\w+\))?\s*$} $line -> required actual slack]} continue
         incr count
@@ -42,11 +45,42 @@ foreach group [list sram_read {*}[dict keys $register_groups] port_in port_out] 
         set total [expr {$total + min(0.0, $slack)}]
     }
     close $channel
-    puts $summary [format "%-12s %10d %10.3f %10.3f" $group $count $worst $total]
+    return [list $count $worst $total]
+}
+
+set summary [open $timing_dir/timing_groups.txt w]
+puts $summary [format "%-8s %-12s %10s %10s %10s" corner group endpoints wns_ns tns_ns]
+foreach corner $timing_corners {
+    set scene {}
+    set suffix ""
+    set label slow
+    if {$corner ne ""} {
+        set scene [list -scenes $corner]
+        set suffix _$corner
+        set label $corner
+    }
+    foreach group [list sram_read {*}[dict keys $register_groups] port_in port_out] {
+        report_checks -path_delay max -path_group $group {*}$scene -format full_clock_expanded \
+            -fields {slew capacitance fanout} -digits 3 > $timing_dir/timing_$group$suffix.txt
+        report_checks -path_delay max -path_group $group {*}$scene -format end \
+            -group_path_count 100000 -endpoint_path_count 1 -digits 4 > $timing_dir/timing_${group}${suffix}_endpoints.txt
+        lassign [endpoint_slacks $timing_dir/timing_${group}${suffix}_endpoints.txt] count worst total
+        puts $summary [format "%-8s %-12s %10d %10.3f %10.3f" $label $group $count $worst $total]
+    }
+    if {$corner ne ""} {
+        foreach {name delay} {setup max hold min} {
+            report_checks -path_delay $delay {*}$scene -format end \
+                -group_path_count 100000 -endpoint_path_count 1 -digits 4 > $timing_dir/${name}${suffix}_endpoints.txt
+            lassign [endpoint_slacks $timing_dir/${name}${suffix}_endpoints.txt] count worst total
+            puts $summary [format "%-8s %-12s %10d %10.3f %10.3f" $label $name $count $worst $total]
+        }
+        report_checks -path_delay min {*}$scene -group_path_count 5 -format full_clock_expanded \
+            -fields {slew capacitance fanout} -digits 3 > $timing_dir/timing_hold$suffix.txt
+    }
 }
 close $summary
 
-report_worst_slack -max -digits 3 > $reports/timing_summary.txt
-report_wns -digits 3 >> $reports/timing_summary.txt
-report_tns -digits 3 >> $reports/timing_summary.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/timing_summary.txt
+report_worst_slack -max -digits 3 > $timing_dir/timing_summary.txt
+report_wns -digits 3 >> $timing_dir/timing_summary.txt
+report_tns -digits 3 >> $timing_dir/timing_summary.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_dir/timing_summary.txt

@@ -1,0 +1,39 @@
+# Clock tree stage: constraints on the tree, then setup and hold repair at both corners
+source $::env(FLOW_LIB)/common.tcl
+
+read_db $results/4_1_cts.odb
+read_corner_views
+read_constraints_with_tree
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_layer
+set_dont_use $dont_use_cells
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_worst_slack -min
+
+# repair
+repair_timing -setup -setup_margin $setup_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+detailed_placement
+
+# Legalising the hold buffers moves cells in the crowded channels, so setup
+# is repaired once more on the legal placement.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -verbose
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# reports
+estimate_parasitics -placement
+set timing_corners [dict keys $corners]
+set timing_dir $reports/4_cts
+file mkdir $timing_dir
+source $::env(FLOW_LIB)/clock_report.tcl
+source $::env(FLOW_LIB)/timing_report.tcl
+utl::redirectFileBegin $timing_dir/cells.txt
+report_design_area
+report_cell_usage -verbose
+utl::redirectFileEnd
+write_db $results/4_cts.odb

@@ -1,0 +1,82 @@
+#!/usr/bin/env python3
+"""Stream a routed DEF to GDS, with the cell and SRAM layouts merged in."""
+
+import argparse
+import sys
+
+import klayout.db as db
+
+VIA_LAYERS = {"Via1": 19, "Via2": 29, "Via3": 49, "Via4": 66}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--tech", required=True, help="the platform's .lyt")
+    parser.add_argument("--map", required=True, help="the platform's layer map")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--gds", nargs="+", required=True, help="layouts of the cells and macros")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    # The .lyt lists no LEF of its own and would look for them beside the DEF,
+    # so every LEF is given by its full path.
+    tech = db.Technology()
+    tech.load(args.tech)
+    options = tech.load_layout_options
+    options.lefdef_config.map_file = args.map
+    options.lefdef_config.lef_files = args.lef
+    options.lefdef_config.read_lef_with_def = True
+
+    layout = db.Layout()
+    layout.read(args.def_file, options)
+    top = layout.cell(args.top)
+    if top is None:
+        sys.exit(f"{args.def_file} has no cell {args.top}")
+
+    # Cells from the LEFs are emptied and filled again from the GDS files.
+    # Vias that the DEF reader made are kept.
+    for cell in layout.each_cell():
+        if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+            cell.clear()
+    for path in args.gds:
+        layout.read(path)
+
+    result = db.Layout()
+    result.dbu = layout.dbu
+    result.create_cell(args.top).copy_tree(top)
+
+    errors = []
+    for cell in result.each_cell():
+        if cell.name != args.top and cell.is_empty():
+            errors.append(f"cell {cell.name} has no layout")
+        if cell.name != args.top and cell.parent_cells() == 0:
+            errors.append(f"cell {cell.name} is not placed")
+
+    # Signal vias come from the DEF. Without its LEFs the reader drops them
+    # with a warning only, so the count is checked here.
+    vias = {}
+    for name, number in VIA_LAYERS.items():
+        index = result.find_layer(number, 0)
+        count = 0
+        if index is not None:
+            shapes = result.top_cell().begin_shapes_rec(index)
+            while not shapes.at_end():
+                count += 1
+                shapes.next()
+        vias[name] = count
+        if count == 0:
+            errors.append(f"no {name} shapes in the GDS")
+    print("vias: " + ", ".join(f"{name} {count}" for name, count in vias.items()))
+
+    if errors:
+        for error in errors:
+            print(f"error: {error}", file=sys.stderr)
+        sys.exit(1)
+    result.write(args.out)
+    print(f"wrote {args.out}")
+
+
+if __name__ == "__main__":
+    main()
