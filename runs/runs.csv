@@ -1,3 +1,5 @@
 run,commit,stage,outline_um,lanes,cells,cell_area_um2,utilisation_pct,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,record
 place-working-outline,d7be439,place,1600x1066,8,34619,528484,59.0,0.001,0.000,,,,runs/place-outline.rst
 place-52pct-outline,dcdbc96,place,1668x1112,8,34571,527791,51.7,0.222,0.000,,,,runs/place-outline.rst
+grt-first-trial,uncommitted,grt,1668x1112,8,,,,,,,3440,,runs/backend.rst
+grt-trial-regions,uncommitted,grt,1668x1112,8,38119,592516,,-3.090,-97.560,-0.650,53,,runs/backend.rst

@@ -14,7 +14,9 @@ north-east notch is kept empty for the down-converter, the SRAMs sit in both
 legs, and the TopMetal1 supply straps run north to south.
 
 The block is not signed off yet. The RTL is frozen, and the block has been
-taken through placement on the outline that the 52% rule gives. Clock trees,
+taken through placement on the outline that the 52% rule gives. The clock
+tree and routing stages exist (`make cts grt route finish`), but global
+routing still overflows where the SRAM rows wall the west leg, so detailed
 routing, GDS and the whole sign-off run are the next work.
 
 ## Targets and results
@@ -28,7 +30,8 @@ routing, GDS and the whole sign-off run are the next work.
 | Compute clock | 7.518 ns at slow, 1.08 V, 125 C, 5% OCV | placed, ideal clocks: worst setup slack +0.222 ns | `make place`, `reports/timing_groups.txt` |
 | Starting utilisation | 52% of the area macros and halos leave free | 51.7% | `make check-floorplan` |
 | Outline | L, bounding box 1.5:1, notch 40% x 45% | 1668 x 1112 um, notch 667.2 x 500.4 um | `flow/campbellite_chn/setup.tcl` |
-| Hold at fast, routing, DRC, LVS, IR drop, power | sign-off | not run yet | |
+| Routing | no overflow at global route | trial placements reach 32 to 67 overflows; the committed placement is not routed | `runs/backend.rst` |
+| Hold at fast, detailed routing, DRC, LVS, IR drop, power | sign-off | not run yet | |
 
 Every figure comes from the commit that carries this README. The runs behind
 them are recorded in `runs/`.
