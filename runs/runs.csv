@@ -1,5 +1,7 @@
 run,commit,stage,outline_um,lanes,cells,cell_area_um2,utilisation_pct,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,record
 place-working-outline,d7be439,place,1600x1066,8,34619,528484,59.0,0.001,0.000,,,,runs/place-outline.rst
 place-52pct-outline,dcdbc96,place,1668x1112,8,34571,527791,51.7,0.222,0.000,,,,runs/place-outline.rst
+grt-committed-placement,dcdbc96,grt,1668x1112,8,,,,,,,3189,,runs/backend.rst
 grt-first-trial,uncommitted,grt,1668x1112,8,,,,,,,3440,,runs/backend.rst
 grt-trial-regions,uncommitted,grt,1668x1112,8,38119,592516,,-3.090,-97.560,-0.650,53,,runs/backend.rst
+grt-trial-last,uncommitted,grt,1668x1112,8,38100,593265,55.0,-0.403,-3.500,0.091,22,,runs/backend.rst
