@@ -30,7 +30,7 @@ routing, GDS and the whole sign-off run are the next work.
 | Compute clock | 7.518 ns at slow, 1.08 V, 125 C, 5% OCV | placed, ideal clocks: worst setup slack +0.222 ns | `make place`, `reports/timing_groups.txt` |
 | Starting utilisation | 52% of the area macros and halos leave free | 51.7% | `make check-floorplan` |
 | Outline | L, bounding box 1.5:1, notch 40% x 45% | 1668 x 1112 um, notch 667.2 x 500.4 um | `flow/campbellite_chn/setup.tcl` |
-| Routing | no overflow at global route | trial placements reach 32 to 67 overflows; the committed placement is not routed | `runs/backend.rst` |
+| Routing | no overflow at global route | 3,189 overflows on the committed placement, 22 on the best trial placement | `runs/backend.rst` |
 | Hold at fast, detailed routing, DRC, LVS, IR drop, power | sign-off | not run yet | |
 
 Every figure comes from the commit that carries this README. The runs behind
