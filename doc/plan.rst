@@ -435,41 +435,56 @@ down-converter. The first trial runs used a working outline of
 x = 1000.8 um and y = 611.6 um, computed by the rule in the section Outline
 and utilisation below from the synthesised cell area with scan flops.
 
-The macro placement follows the data. Input samples enter at the notch
-and are written into the first-half banks, the four model banks feed the
-pre-adders from both sides, and the lanes sit next to the pre-adders. The L
-forces the banks into both legs, so the two first-half banks lie in the
-bottom leg with their pins facing north, and the two second-half banks lie
-in the west leg with their pins facing south. The band between them holds
-both gather strips and the pre-adders, and each bank output reaches it
-directly. The model lanes and model accumulators fill the band's east half
-and the strip east of the bank columns (x from 896.6 to 1000.8 um).
+The macro placement follows the data, with one rule from the layout: every
+row of macros lies on an edge of the core, or back to back with another row,
+and faces the logic with its pins. The SRAMs block Metal1 to Metal4, and
+Metal5, the only signal layer left above them, runs east to west, so no
+signal crosses a macro row upright. A channel between two rows that is
+closed at one end forces every net between it and the rest of the block
+round the open end. The first arrangement, with five rows stacked in the west
+leg, walled that leg into such channels and left 3,189 global-route
+overflows (the Campbellite-CHN back-end record, section Clock trees and
+global routing).
+
+The four model banks feed the pre-adders from both sides. The two
+second-half banks take the north edge of the west leg with their pins
+facing south, and the two first-half banks lie across the lower part of the
+west leg with their pins facing north. The band between them, 519 um high
+and open to the east where the bottom leg runs under the notch, holds both
+gather strips, the pre-adders, the model lanes and accumulators, and at its
+west end the output FIFO beside the stream-out pins.
 
 The masking macros face each other across a channel in the bottom leg's west
-part, with the masking gather and pre-adders in the channel. The coefficient
-macros are read at a steady rate and can afford a pipeline cycle of wire, so
-they take the north edge of the west leg, with pins facing south and their
-registers at the pins. The masking lanes and accumulators, rounding and
-write-back, the input FIFO and the register port fill the bottom leg under
-the notch, at about 52%. The input FIFO lies along the notch edge next to the
-stream-in pins. The output FIFO and the stream-out pins are at the west end
-of the band, where no macro covers the west edge. The register port is near
-the south pins, which are placed east of ``u_mask1``.
+part, with the masking gather and pre-adders in it. ``u_mask0`` lies back to
+back with the first-half banks, so the two rows leave only their halos
+between them. The channel opens east into the bottom leg, where the masking
+lanes and accumulators, rounding and write-back stand.
+
+The coefficient macros are read one cycle ahead of their taps and can
+afford a pipeline cycle of wire, so they go where they cost least: the east
+end of the bottom leg, one under the notch edge with pins facing south and
+one on the south edge with pins facing north. Their registers sit at the
+pins in the channel between them, next to the register port. The input FIFO
+lies along the notch edge next to the stream-in pins, which use the part of
+that edge west of ``u_coef0``, and the south pins lie between ``u_mask1``
+and ``u_coef1``.
 
 ========================  ==============  =====================
 Macro                     Orientation     Lower-left (um)
 ========================  ==============  =====================
-``u_mask1``               MX, pins north  (40, 20)
-``u_mask0``               R0, pins south  (40, 250)
-``u_bank0``, ``u_bank1``  MX, pins north  (40, 390), (480, 390)
-``u_bank2``, ``u_bank3``  R0, pins south  (40, 736), (480, 736)
-``u_coef0``, ``u_coef1``  R0, pins south  (40, 973), (480, 973)
+``u_mask1``               MX, pins north  (20, 20)
+``u_mask0``               R0, pins south  (20, 250)
+``u_bank0``, ``u_bank1``  MX, pins north  (20, 335), (460, 335)
+``u_bank2``, ``u_bank3``  R0, pins south  (20, 973), (460, 973)
+``u_coef0``               R0, pins south  (1231, 482)
+``u_coef1``               MX, pins north  (1231, 20)
 ========================  ==============  =====================
 
 With these positions the masking channel is 165.6 um high, the band between
-the bank rows is 227.2 um high, and the gap under the coefficient macros is
-118.2 um. The two macros of each row are 23.4 um apart. On the working
-outline the band was 201.2 um and the lane strip 63.4 um wide.
+the bank rows is 519.2 um high, and the channel between the coefficient
+macros is 343.2 um high and 416.6 um wide. The two banks of each row are
+23.4 um apart, and the passage between the first-half banks and the
+coefficient macros is 354.4 um wide.
 
 Nothing is placed or routed in the notch, on any layer. Signals use Metal1
 to Metal5.

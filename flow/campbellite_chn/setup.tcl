@@ -31,15 +31,19 @@ set core_margin 10
 set notch {1000.8 611.6 1668 1112}
 
 # macros, by the name of their wrapper instance
+# Every SRAM row lies on an edge of the core or back to back with another
+# row, with its pins facing the logic, so no channel between rows is closed
+# at both ends. The coefficient macros face each other in the east part of
+# the bottom leg, next to the register port.
 set macro_places {
-    u_mask1 MX {40 20}
-    u_mask0 R0 {40 250}
-    u_bank0 MX {40 390}
-    u_bank1 MX {480 390}
-    u_bank2 R0 {40 736}
-    u_bank3 R0 {480 736}
-    u_coef0 R0 {40 973}
-    u_coef1 R0 {480 973}
+    u_mask1 MX {20 20}
+    u_mask0 R0 {20 250}
+    u_bank0 MX {20 335}
+    u_bank1 MX {460 335}
+    u_bank2 R0 {20 973}
+    u_bank3 R0 {460 973}
+    u_coef0 R0 {1231 482}
+    u_coef1 MX {1231 20}
 }
 set macro_halo 10
 
@@ -58,12 +62,12 @@ set notch_leg_utilization_max 0.65
 # pins, by edge: ports, layer, and the span along the edge in um
 # The stream input sits on the notch's inner north-facing edge.
 set pin_groups {
-    notch {s_axis_tdata[*] s_axis_tvalid s_axis_tready} Metal2 {1040 1628}
-    west {m_axis_tdata[*] m_axis_tdest[*] m_axis_tvalid m_axis_tready} Metal3 {510 690}
-    south {scan_en scan_mode scan_in[*] scan_out[*]} Metal2 {870 970}
-    south {clk rst_n} Metal2 {980 996}
-    south {cfg_clk cfg_rst_n} Metal2 {1006 1022}
-    south {reg_req reg_we reg_addr[*] reg_wdata[*] reg_ack reg_rdata[*]} Metal2 {1040 1628}
+    notch {s_axis_tdata[*] s_axis_tvalid s_axis_tready} Metal2 {1012 1212}
+    west {m_axis_tdata[*] m_axis_tdest[*] m_axis_tvalid m_axis_tready} Metal3 {560 760}
+    south {scan_en scan_mode scan_in[*] scan_out[*]} Metal2 {830 880}
+    south {clk rst_n} Metal2 {890 898}
+    south {cfg_clk cfg_rst_n} Metal2 {906 914}
+    south {reg_req reg_we reg_addr[*] reg_wdata[*] reg_ack reg_rdata[*]} Metal2 {925 1212}
 }
 set pin_length 1.0
 
@@ -80,9 +84,11 @@ set macro_strap_width 3.0
 set macro_strap_pitch 12.0
 
 # placement
-# One site of padding each side of a cell adds about a quarter to the area
-# that the placer spreads, so its density target sits close to 0.9 here.
-set place_density 0.90
+# One site of padding each side keeps pin access open. At a density of 0.9
+# the placer packed the channels beside the SRAMs full, and legalising the
+# clock and hold buffers then moved cells by up to 150 um, so it spreads to
+# 0.75.
+set place_density 0.75
 set place_padding 1
 
 # timing report groups, by the registers that the paths end at
@@ -110,12 +116,6 @@ set hold_margin 0.1
 # the layers above, which keeps the detailed router out of crowded tiles.
 set layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 
-# The strip between the bank columns and the notch is the only way between
-# the coefficient channel and the bottom leg, so the router may fill more of
-# its tracks.
-set region_adjustments {
-    {906.6 611.6 1000.8 1102} {Metal2 0.2 Metal3 0.15 Metal4 0.05 Metal5 0.05}
-}
 set overflow_limit 0
 set diode_cell sg13g2_antennanp
 set antenna_iterations 5

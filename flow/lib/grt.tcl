@@ -15,11 +15,6 @@ set_routing_layers -signal [join $signal_layers -]
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-foreach {box adjustments} $region_adjustments {
-    foreach {layer adjustment} $adjustments {
-        set_global_routing_region_adjustment $box -layer $layer -adjustment $adjustment
-    }
-}
 
 # global route
 # The router is let finish with congestion so that the map shows where it

@@ -19,6 +19,27 @@ foreach port {scan_en scan_mode} {
 # The chains are stitched after it, so the timing-driven placer sees only
 # functional paths and does not pull the flops along scan order.
 global_placement -density $place_density -pad_left $place_padding -pad_right $place_padding -timing_driven
+
+# The placer gives a gated clock net little weight, and a clock gate can end
+# up behind an SRAM row from every register that it drives. Each gate goes to
+# the middle of its registers, and legalisation finds it a row there.
+foreach inst [[ord::get_db_block] getInsts] {
+    set output [$inst findITerm GCLK]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set x_sum 0
+    set y_sum 0
+    set count 0
+    foreach load [[$output getNet] getITerms] {
+        if {$load eq $output} continue
+        lassign [[$load getInst] getLocation] x y
+        incr x_sum $x
+        incr y_sum $y
+        incr count
+    }
+    if {$count} {
+        $inst setLocation [expr {$x_sum / $count}] [expr {$y_sum / $count}]
+    }
+}
 source $::env(FLOW_LIB)/scan_stitch.tcl
 
 # electrical repair and legalisation
