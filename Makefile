@@ -191,3 +191,4 @@ four-state-sim-damaged: $(RTL)
 	! python3 scripts/four_state_sim.py --lanes $(LANES) --work $(SIMS)/xsim --fault x-tready > $(SIMS)/xsim/damaged_x_tready.txt
 	cat $(SIMS)/xsim/damaged_x_tready.txt
 	grep -q "UNKNOWN at .*: m_axis_tvalid = x" $(SIMS)/xsim/damaged_x_tready.txt
+include flow/views.mk

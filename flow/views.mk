@@ -1,0 +1,160 @@
+# Hand-off views, their checks and the sign-off run
+
+VIEWS := $(OUT)/views
+FINAL := $(OUT)/6_final.odb
+VIEW_COMMON := $(COMMON) $(FLOW_LIB)/view_common.tcl
+CLOCK_PORTS := clk cfg_clk
+
+LIB_SLOW := $(VIEWS)/$(DESIGN)_slow_1p08V_125C.lib
+LIB_TYP := $(VIEWS)/$(DESIGN)_typ_1p20V_25C.lib
+LIB_FAST := $(VIEWS)/$(DESIGN)_fast_1p32V_m40C.lib
+
+# Timing views read the extracted SPEF. VIEW_PARASITICS=estimate times a
+# database that is not detailed-routed yet, on estimated wires.
+VIEW_PARASITICS ?= $(VIEWS)/$(DESIGN).spef
+PARASITIC_INPUT := $(filter-out estimate,$(VIEW_PARASITICS))
+
+VIEW_SESSION = VIEWS=$(VIEWS) PARASITICS=$(VIEW_PARASITICS) CLOCK_PORTS="$(CLOCK_PORTS)" $(OPENROAD)
+
+.PHONY: gds netlist spef sdc lef lib views check-views check-views-damaged
+
+gds: $(VIEWS)/$(DESIGN).gds
+netlist: $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).pg.v
+spef: $(VIEWS)/$(DESIGN).spef
+sdc: $(VIEWS)/$(DESIGN).func.sdc $(VIEWS)/$(DESIGN).shift.sdc
+lef: $(VIEWS)/$(DESIGN).lef
+lib: $(LIB_SLOW) $(LIB_TYP) $(LIB_FAST)
+views: gds netlist spef sdc lef lib
+
+$(VIEWS)/$(DESIGN).gds: $(OUT)/6_final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).pg.v &: $(FINAL) $(VIEW_COMMON) $(FLOW_LIB)/view_netlist.tcl
+	@mkdir -p $(VIEWS) $(LOGS)
+	$(VIEW_SESSION) -log $(LOGS)/view_netlist.log $(FLOW_LIB)/view_netlist.tcl
+
+$(VIEWS)/$(DESIGN).spef: $(FINAL) $(VIEW_COMMON) $(FLOW_LIB)/view_spef.tcl
+	@mkdir -p $(VIEWS) $(LOGS)
+	$(VIEW_SESSION) -log $(LOGS)/view_spef.log $(FLOW_LIB)/view_spef.tcl
+
+$(VIEWS)/$(DESIGN).%.sdc: $(FINAL) $(PARASITIC_INPUT) constraints/$(DESIGN).%.sdc $(VIEW_COMMON) $(FLOW_LIB)/view_sdc.tcl
+	@mkdir -p $(VIEWS) $(LOGS)
+	MODE=$* $(VIEW_SESSION) -log $(LOGS)/view_sdc_$*.log $(FLOW_LIB)/view_sdc.tcl
+
+$(VIEWS)/$(DESIGN).lef: $(FINAL) $(VIEW_COMMON) $(FLOW_LIB)/view_lef.tcl
+	@mkdir -p $(VIEWS) $(LOGS)
+	$(VIEW_SESSION) -log $(LOGS)/view_lef.log $(FLOW_LIB)/view_lef.tcl
+
+# Each corner is modelled in a session of its own. With several corners
+# loaded, the fast model gets the slow corner's clock-to-output.
+$(VIEWS)/$(DESIGN)_%.lib: $(FINAL) $(PARASITIC_INPUT) $(SDC) $(VIEW_COMMON) $(FLOW_LIB)/view_lib.tcl
+	@mkdir -p $(VIEWS) $(LOGS)
+	LIBERTY=$@ $(VIEW_SESSION) -log $(LOGS)/view_lib_$*.log $(FLOW_LIB)/view_lib.tcl
+
+# view checks
+CHECK_VIEWS = python3 scripts/check_views.py --design $(DESIGN) --setup $(BLOCK_DIR)/setup.tcl --netlist $(VIEWS)/$(DESIGN).v
+
+check-views: $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).lef $(LIB_SLOW) $(LIB_TYP) $(LIB_FAST)
+	@mkdir -p $(REPORTS)
+	$(CHECK_VIEWS) --lef $(VIEWS)/$(DESIGN).lef --slow $(LIB_SLOW) --fast $(LIB_FAST) --liberty $(LIB_TYP) \
+		| tee $(REPORTS)/check_views.txt; exit $${PIPESTATUS[0]}
+
+# Each damaged copy must fail: a pin of the LEF moved into the notch, a
+# Liberty view without the port s_axis_tvalid, and the slow view given as the
+# fast one, as a session with both corners loaded would write it.
+DAMAGED := $(REPORTS)/damaged_views
+
+check-views-damaged: $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).lef $(LIB_SLOW) $(LIB_FAST)
+	@mkdir -p $(DAMAGED)
+	sed '/PIN s_axis_tvalid/,/END s_axis_tvalid/s/RECT [^;]*;/RECT 1300.000 900.000 1300.200 901.000 ;/' \
+		$(VIEWS)/$(DESIGN).lef > $(DAMAGED)/notch.lef
+	! $(CHECK_VIEWS) --lef $(DAMAGED)/notch.lef --slow $(LIB_SLOW) --fast $(LIB_FAST) > $(DAMAGED)/notch.txt
+	cat $(DAMAGED)/notch.txt
+	grep -q "shape of pin s_axis_tvalid on Metal2 at .* lies in the notch" $(DAMAGED)/notch.txt
+	awk '/pin\("s_axis_tvalid"\)/ { skip = 1; depth = 0 } skip { depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (depth <= 0) skip = 0; next } { print }' \
+		$(LIB_SLOW) > $(DAMAGED)/no_port.lib
+	! $(CHECK_VIEWS) --lef $(VIEWS)/$(DESIGN).lef --slow $(DAMAGED)/no_port.lib --fast $(LIB_FAST) > $(DAMAGED)/no_port.txt
+	cat $(DAMAGED)/no_port.txt
+	grep -q "no_port.lib: port s_axis_tvalid is missing" $(DAMAGED)/no_port.txt
+	! $(CHECK_VIEWS) --lef $(VIEWS)/$(DESIGN).lef --slow $(LIB_SLOW) --fast $(LIB_SLOW) > $(DAMAGED)/slow_as_fast.txt
+	tail -n 3 $(DAMAGED)/slow_as_fast.txt
+	grep -q "clock-to-output of .* at fast, more than 80% of" $(DAMAGED)/slow_as_fast.txt
+
+# clock tree at each corner
+# Each bar holds the spread of arrival over all sinks of a clock, at every
+# corner. clk gets 0.5 ns to start with, since every engine path is one cycle
+# of 7.518 ns. cfg_clk gets 0.3 ns, as its few flops sit together by the pins.
+CLOCK_TREE_CORNERS := slow typ fast
+CLOCK_SPREAD_MAX := clk=0.5 cfg_clk=0.3
+CLOCK_TREE_REPORTS := $(REPORTS)/clock_tree
+
+.PHONY: clock-tree clock-tree-damaged throughput throughput-damaged utilization
+
+clock-tree: $(FINAL) $(PARASITIC_INPUT)
+	@mkdir -p $(CLOCK_TREE_REPORTS) $(LOGS)
+	rm -f $(CLOCK_TREE_REPORTS)/clock_tree_*.txt
+	for corner in $(CLOCK_TREE_CORNERS); do \
+		CORNER=$$corner CLOCK_TREE_REPORT=$(CLOCK_TREE_REPORTS)/clock_tree_$$corner.txt \
+			$(VIEW_SESSION) -log $(LOGS)/clock_tree_$$corner.log $(FLOW_LIB)/signoff_clock_tree.tcl > /dev/null \
+			|| echo "clock tree at $$corner failed, see $(LOGS)/clock_tree_$$corner.log"; \
+	done
+	python3 scripts/clock_tree_report.py --reports $(CLOCK_TREE_REPORTS) --corners $(CLOCK_TREE_CORNERS) \
+		$(foreach bar,$(CLOCK_SPREAD_MAX),--spread $(bar)) | tee $(CLOCK_TREE_REPORTS)/summary.txt; exit $${PIPESTATUS[0]}
+
+# Reports with the typical corner dropped and clk held to 1 ps must fail on both.
+clock-tree-damaged:
+	@mkdir -p $(CLOCK_TREE_REPORTS)/damaged
+	cp $(CLOCK_TREE_REPORTS)/clock_tree_slow.txt $(CLOCK_TREE_REPORTS)/clock_tree_fast.txt $(CLOCK_TREE_REPORTS)/damaged/
+	! python3 scripts/clock_tree_report.py --reports $(CLOCK_TREE_REPORTS)/damaged --corners $(CLOCK_TREE_CORNERS) \
+		--spread clk=0.001 --spread cfg_clk=0.3 > $(CLOCK_TREE_REPORTS)/damaged/summary.txt
+	cat $(CLOCK_TREE_REPORTS)/damaged/summary.txt
+	grep -q "FAIL: no report for typ" $(CLOCK_TREE_REPORTS)/damaged/summary.txt
+	grep -q "FAIL: clk arrivals spread .* at slow, the bar is 0.001 ns" $(CLOCK_TREE_REPORTS)/damaged/summary.txt
+
+# throughput of the workload run in the sign-off bench
+SIGNOFF_OUT ?= build/signoff
+WORKLOAD_LOG ?= $(SIGNOFF_OUT)/$(DESIGN)/bench/run.test=workload.log
+THROUGHPUT = python3 scripts/throughput.py --lanes $(LANES) --clock-ps $(CLOCK_PS)
+
+throughput:
+	@mkdir -p $(REPORTS)
+	$(THROUGHPUT) --log '$(WORKLOAD_LOG)' | tee $(REPORTS)/throughput.txt; exit $${PIPESTATUS[0]}
+
+# A log without its cycles_per_input line must fail and name the figure.
+throughput-damaged:
+	@mkdir -p $(REPORTS)/damaged
+	grep -v "^FIGURE cycles_per_input" '$(WORKLOAD_LOG)' > '$(REPORTS)/damaged/run.test=workload.log'
+	cp '$(WORKLOAD_LOG).cmd' '$(REPORTS)/damaged/run.test=workload.log.cmd'
+	! $(THROUGHPUT) --log '$(REPORTS)/damaged/run.test=workload.log' > $(REPORTS)/damaged/throughput.txt
+	cat $(REPORTS)/damaged/throughput.txt
+	grep -q "FAIL: figure cycles_per_input is missing" $(REPORTS)/damaged/throughput.txt
+
+# utilization by the plan's definition, with the rest of the floorplan check
+utilization: $(FINAL) $(OUT)/2_floorplan.odb
+	@mkdir -p $(REPORTS)
+	$(CHECK_FLOORPLAN) $(FINAL) | tee $(REPORTS)/check_floorplan_final.txt; exit $${PIPESTATUS[0]}
+
+# whole sign-off
+# Every item runs even when an earlier one fails, and the views are built as
+# far as they can be. signoff exits 0 on an OPEN verdict, so its verdict line
+# decides its item, not its exit code.
+SIGNOFF_ITEMS := $(SIGNOFF_OUT)/items
+signoff_item = @echo "=== $(1)"; set -o pipefail; $(2) 2>&1 | tee $(SIGNOFF_ITEMS)/$(1).log; echo $$? > $(SIGNOFF_ITEMS)/$(1).status
+
+.PHONY: signoff
+
+signoff:
+	rm -rf $(SIGNOFF_ITEMS)
+	mkdir -p $(SIGNOFF_ITEMS)
+	$(call signoff_item,flow,$(MAKE) -k finish)
+	$(call signoff_item,views,$(MAKE) -k views)
+	$(call signoff_item,check-views,$(MAKE) check-views)
+	$(call signoff_item,signoff,signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT)/$(DESIGN))
+	$(call signoff_item,clock-tree,$(MAKE) clock-tree)
+	$(call signoff_item,throughput,$(MAKE) throughput)
+	$(call signoff_item,utilization,$(MAKE) utilization)
+	$(call signoff_item,scan-sim,$(MAKE) scan-sim SCAN_SIM_INPUT=$(FINAL))
+	$(call signoff_item,four-state-sim,$(MAKE) four-state-sim)
+	python3 scripts/signoff_summary.py --items $(SIGNOFF_ITEMS) --pending signoff/pending \
+		--out $(SIGNOFF_OUT)/summary.txt flow views check-views signoff clock-tree throughput utilization scan-sim four-state-sim
