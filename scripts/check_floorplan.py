@@ -120,8 +120,17 @@ def um_box(rect, dbu):
     return (rect.xMin() / dbu, rect.yMin() / dbu, rect.xMax() / dbu, rect.yMax() / dbu)
 
 
+# Hold repair puts delay cells into scan paths, and they pass the data on
+# like buffers.
+PASS_THROUGH = ("sg13g2_buf_", "sg13g2_dlygate", "sg13g2_dlyb")
+
+
 def is_buffer(inst):
-    return inst.getMaster().getName().startswith("sg13g2_buf_")
+    return inst.getMaster().getName().startswith(PASS_THROUGH)
+
+
+def is_filler(master):
+    return master.getType() == "CORE_SPACER" or master.getName().startswith(("sg13g2_fill_", "sg13g2_decap_"))
 
 
 def driver(net):
@@ -417,7 +426,7 @@ def check_utilization(check, settings, floorplan, placed, dbu, notch):
         total = 0.0
         for inst in block.getInsts():
             master = inst.getMaster()
-            if master.isBlock():
+            if master.isBlock() or is_filler(master):
                 continue
             if region is not None:
                 box = um_box(inst.getBBox(), dbu)

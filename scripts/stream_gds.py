@@ -40,7 +40,13 @@ def main():
     for cell in layout.each_cell():
         if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
             cell.clear()
+    # Some of the kit's SRAM layouts carry cells that are empty in the kit's
+    # own GDS. Those are recorded so that they are not taken for lost cells.
+    empty_in_kit = set()
     for path in args.gds:
+        source = db.Layout()
+        source.read(path)
+        empty_in_kit.update(cell.name for cell in source.each_cell() if cell.is_empty())
         layout.read(path)
 
     result = db.Layout()
@@ -50,7 +56,10 @@ def main():
     errors = []
     for cell in result.each_cell():
         if cell.name != args.top and cell.is_empty():
-            errors.append(f"cell {cell.name} has no layout")
+            if cell.name in empty_in_kit:
+                print(f"cell {cell.name} is empty in the kit's layout")
+            else:
+                errors.append(f"cell {cell.name} has no layout")
         if cell.name != args.top and cell.parent_cells() == 0:
             errors.append(f"cell {cell.name} is not placed")
 

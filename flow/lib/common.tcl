@@ -138,3 +138,12 @@ proc read_constraints_with_tree {} {
     read_constraints $sdc_func
     unset_case_analysis [get_ports scan_en]
 }
+
+# The SDC takes the register nearest the mean clock arrival as the reference
+# of the port budgets, from the arrivals that it sees when it is read. Read
+# before any parasitics, it can pick one that is 0.5 ns late once the wires
+# count, so it is read again after each estimate, as sign-off reads it after
+# extraction.
+proc read_constraints_after_estimate {} {
+    read_constraints_with_tree
+}

@@ -8,6 +8,7 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_layer
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
+read_constraints_after_estimate
 
 report_worst_slack -max
 report_worst_slack -min
@@ -27,6 +28,7 @@ check_placement -verbose
 
 # reports
 estimate_parasitics -placement
+read_constraints_after_estimate
 set timing_corners [dict keys $corners]
 set timing_dir $reports/4_cts
 file mkdir $timing_dir

@@ -33,6 +33,12 @@ write_verilog -remove_cells $physical_only $results/6_final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $results/6_final.spef
+# The SPEF is read again after the SDC, whose port loads would otherwise
+# be timed wrongly.
+foreach corner [dict keys $corners] {
+    read_spef -corner $corner $results/6_final.spef
+}
+read_constraints_after_estimate
 foreach corner [dict keys $corners] {
     read_spef -corner $corner $results/6_final.spef
 }

@@ -53,6 +53,7 @@ if {$overflow > $overflow_limit} {
 
 # timing on routed parasitics, before repair
 estimate_parasitics -global_routing
+read_constraints_after_estimate
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -63,6 +64,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
+repair_timing -setup -setup_margin 0 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_reports/congestion_repair.rpt
 
@@ -76,6 +78,7 @@ check_antennas -report_file $stage_reports/antennas.txt
 
 # reports
 estimate_parasitics -global_routing
+read_constraints_after_estimate
 set timing_corners [dict keys $corners]
 set timing_dir $stage_reports
 source $::env(FLOW_LIB)/clock_report.tcl

@@ -8,14 +8,14 @@ source $platform_dir/setRC.tcl
 
 set stage_reports $reports/5_2_route
 file mkdir $stage_reports
+set_routing_layers -signal [join $signal_layers -]
 
 # detailed route
 # The router's last count of violations is taken from its own log.
 proc route {} {
     global stage_reports
     utl::teeStringBegin
-    detailed_route -output_drc $stage_reports/drc.rpt -output_maze $stage_reports/maze.log \
-        -top_routing_layer Metal5 -drc_report_iter_step 5 -verbose 1
+    detailed_route -output_drc $stage_reports/drc.rpt -drc_report_iter_step 5 -verbose 1
     set counts [regexp -all -inline {Number of violations = (\d+)} [utl::teeStringEnd]]
     if {![llength $counts]} {
         error "the detailed router reported no count of violations"
