@@ -38,7 +38,7 @@ STAMP := python3 scripts/stamp.py
 COMMON := $(FLOW_LIB)/common.tcl $(BLOCK_DIR)/setup.tcl
 SDC := constraints/$(DESIGN).func.sdc
 
-.PHONY: all synth floorplan place cts grt route finish check-floorplan check-floorplan-damaged picture clean FORCE
+.PHONY: all synth floorplan place cts grt route eco finish check-floorplan check-floorplan-damaged picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -49,6 +49,7 @@ place: $(OUT)/3_place.odb
 cts: $(OUT)/4_cts.odb
 grt: $(OUT)/5_1_grt.odb
 route: $(OUT)/5_2_route.odb
+eco: $(OUT)/5_3_eco.odb
 finish: $(OUT)/6_final.gds $(REPORTS)/6_final.png
 
 # Each stage reruns when the hash of its inputs changes, not their dates.
@@ -72,7 +73,10 @@ $(OUT)/5_1_grt.inputs: $(OUT)/4_cts.odb FORCE
 $(OUT)/5_2_route.inputs: $(OUT)/5_1_grt.odb FORCE
 	@$(STAMP) $@ $< $(COMMON) $(SDC) $(FLOW_LIB)/route.tcl
 
-$(OUT)/6_final.inputs: $(OUT)/5_2_route.odb FORCE
+$(OUT)/5_3_eco.inputs: $(OUT)/5_2_route.odb FORCE
+	@$(STAMP) $@ $< $(COMMON) $(SDC) $(FLOW_LIB)/eco.tcl
+
+$(OUT)/6_final.inputs: $(OUT)/5_3_eco.odb FORCE
 	@$(STAMP) $@ $< $(COMMON) $(SDC) constraints/$(DESIGN).shift.sdc $(FLOW_LIB)/finish.tcl $(FLOW_LIB)/shift_report.tcl $(TIMING_REPORTS)
 
 $(OUT)/1_synth.v: $(OUT)/1_synth.inputs
@@ -105,6 +109,12 @@ $(OUT)/5_2_route.odb: $(OUT)/5_2_route.inputs
 	@mkdir -p $(REPORTS) $(LOGS)
 	$(OPENROAD) -log $(LOGS)/5_2_route.log $(FLOW_LIB)/route.tcl
 
+# Timing is repaired once more on extracted parasitics, and only the nets
+# that the repair touched are routed again.
+$(OUT)/5_3_eco.odb: $(OUT)/5_3_eco.inputs
+	@mkdir -p $(REPORTS) $(LOGS)
+	$(OPENROAD) -log $(LOGS)/5_3_eco.log $(FLOW_LIB)/eco.tcl
+
 $(OUT)/6_final.odb: $(OUT)/6_final.inputs
 	@mkdir -p $(REPORTS) $(LOGS)
 	$(OPENROAD) -log $(LOGS)/6_final.log $(FLOW_LIB)/finish.tcl
@@ -114,7 +124,7 @@ $(OUT)/6_final.def $(OUT)/6_final.v: $(OUT)/6_final.odb
 
 # The GDS is streamed from the DEF with the platform's layer map and every
 # LEF by its full path, and the cell and SRAM layouts merged in.
-$(OUT)/6_final.gds: $(OUT)/6_final.def scripts/stream_gds.py
+$(OUT)/6_final.gds: $(OUT)/6_final.def $(OUT)/6_final.odb scripts/stream_gds.py
 	$(PYTHON_EXE) scripts/stream_gds.py --def $< --top $(DESIGN) \
 		--tech $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
 		--lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \

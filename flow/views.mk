@@ -158,3 +158,8 @@ signoff:
 	$(call signoff_item,four-state-sim,$(MAKE) four-state-sim)
 	python3 scripts/signoff_summary.py --items $(SIGNOFF_ITEMS) --pending signoff/pending \
 		--out $(SIGNOFF_OUT)/summary.txt flow views check-views signoff clock-tree throughput utilization scan-sim four-state-sim
+
+# short excerpts of the last sign-off run for the run record
+.PHONY: excerpts
+excerpts:
+	python3 scripts/report_excerpts.py --signoff $(SIGNOFF_OUT)/$(DESIGN) --flow-reports $(REPORTS) --out runs/excerpts

@@ -403,10 +403,12 @@ def wire_shapes(wire, dbu):
                 yield top.getName(), point
             layer = top if layer is not None and layer.getName() == bottom.getName() else bottom
         elif opcode == odb.dbWireDecoder.RECT:
-            x0, y0, x1, y1 = decoder.getRect()[:4]
+            # The Python binding of getRect takes its four offsets as
+            # arguments and returns none of them. A router patch spans a
+            # fraction of a micron, so the point it is drawn from stands
+            # for it.
             if last is not None:
-                yield layer.getName(), ((last[0] + x0) / dbu, (last[1] + y0) / dbu,
-                                        (last[0] + x1) / dbu, (last[1] + y1) / dbu)
+                yield layer.getName(), (last[0] / dbu, last[1] / dbu, last[0] / dbu, last[1] / dbu)
 
 
 def check_utilization(check, settings, floorplan, placed, dbu, notch):

@@ -111,6 +111,15 @@ set clock_layer Metal4
 set setup_margin 0.05
 set hold_margin 0.1
 
+# repair at global route and in the ECO
+# The first routed run read the masking accumulator's long nets 30 to 50%
+# heavier after detailed routing and extraction than at global route, and
+# sign-off's slow corner adds the extraction rules' 11% on top. Repair at
+# global route therefore keeps 0.3 ns of setup margin and 20% on slew and
+# capacitance.
+set route_setup_margin 0.3
+set electrical_margin 20
+
 # global route
 # Metal2 and Metal3 carry most pin access and are reserved more heavily than
 # the layers above, which moves long wires up and keeps the detailed router

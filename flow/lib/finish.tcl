@@ -1,7 +1,7 @@
 # Final stage: final database, DEF and netlist, then timing on extracted parasitics
 source $::env(FLOW_LIB)/common.tcl
 
-read_db $results/5_2_route.odb
+read_db $results/5_3_eco.odb
 read_corner_views
 read_constraints_with_tree
 source $platform_dir/setRC.tcl
