@@ -375,6 +375,42 @@ lanes, the gather and coefficient registers, write-back, FIFO storage and the
 register file. Each is a ``chn_clock_gate`` whose test enable is
 ``scan_en``.
 
+Clock trees
+-----------
+
+Each clock gets its own tree from ``clk`` and ``cfg_clk``. The kit's
+Liberty limits every net to a fanout of 8, clock nets included, so leaf
+clusters take at most eight sinks and the trunk is buffered every 100 um.
+The tree is built with ``sg13g2_buf_2``, ``_4`` and ``_8``, and estimated on
+Metal4.
+
+Three steps follow the tree builder, in ``flow/campbellite_chn/clock.tcl``.
+
+* The SRAM clock pins are taken off ``clk`` before the tree is built. Each
+  SRAM then gets a buffer at its pin, fed from the tree net whose arrival
+  plus the buffer comes closest to the mean register arrival. Left to the
+  tree builder, the SRAMs shared a tree with the clock gates and were
+  clocked up to 0.5 ns after the registers that take their read data.
+* A clock net with loads on both sides of an SRAM row gets a buffer in the
+  nearest gap of that row for its far loads, since no layer crosses a row
+  upright. A tree buffer that legalisation left behind a row moves back to
+  its loads.
+* The tree builder counts a clock gate as one sink of the register tree and
+  balances it with delay buffers that took the gated branches for shorter
+  than they are. Those buffers are removed. Each gate's registers are then
+  brought to the mean arrival of the ungated registers, measured after
+  placement: a gate that is early gets a chain of ``sg13g2_buf_2`` at its
+  clock pin, one for each 0.13 ns, and a late one is fed from an earlier
+  tree net within 300 um. The third of three passes starts with the largest
+  gate error at 0.15 ns (``make cts``, log ``4_1_cts.log``).
+
+Our own bar for the spread of register arrivals is 0.5 ns on ``clk`` and
+0.3 ns on ``cfg_clk`` at every corner (``make clock-tree``). Sign-off holds
+the registers on port paths to within 500 ps of the mean and every clock pin
+to 150 ps of slew at the typical corner. The ECO stage swaps a tree buffer
+for ``sg13g2_buf_16`` where its loads see more than 0.15 ns of slew at the
+slow corner after extraction.
+
 Ports and budgets
 -----------------
 

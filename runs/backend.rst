@@ -91,5 +91,8 @@ slow corner was -0.403 ns (port inputs, total -3.50 ns) with the SRAM read at
 ``report_clock_skew`` gives 1.56 ns of setup skew on ``clk`` at slow, from
 register and clock-gate latencies of 2.26 to 3.38 ns.
 
-Not run: detailed routing, fill, GDS, the sign-off of timing on extracted
-parasitics, power and IR drop, DRC and LVS.
+Not run in these trials: detailed routing, fill, GDS, the sign-off of timing
+on extracted parasitics, power and IR drop, DRC and LVS. None of the trial
+settings landed. The macro arrangement of the plan replaced them and routes
+without overflow; its routing and sign-off are in the run record First
+routed block and full sign-off.

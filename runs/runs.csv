@@ -5,3 +5,8 @@ grt-committed-placement,dcdbc96,grt,1668x1112,8,,,,,,,3189,,runs/backend.rst
 grt-first-trial,uncommitted,grt,1668x1112,8,,,,,,,3440,,runs/backend.rst
 grt-trial-regions,uncommitted,grt,1668x1112,8,38119,592516,,-3.090,-97.560,-0.650,53,,runs/backend.rst
 grt-trial-last,uncommitted,grt,1668x1112,8,38100,593265,55.0,-0.403,-3.500,0.091,22,,runs/backend.rst
+route-1-grt,f0d92ca,grt,1668x1112,8,,,,-0.116,-0.328,-0.037,0,,runs/route-signoff.rst
+route-1-signoff,f0d92ca,signoff,1668x1112,8,38132,592387,,-1.981,-23.680,-0.116,0,0,runs/route-signoff.rst
+route-2-signoff,uncommitted,signoff,1668x1112,8,38505,598522,61.3,-2.029,-17.740,0.020,0,0,runs/route-signoff.rst
+route-3-grt,4900f40,grt,1668x1112,8,,,,0.098,0.000,-0.010,0,,runs/route-signoff.rst
+route-3-signoff,4900f40,signoff,1668x1112,8,38619,600307,61.4,-1.347,-8.581,0.042,0,0,runs/route-signoff.rst

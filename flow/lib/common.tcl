@@ -147,3 +147,28 @@ proc read_constraints_with_tree {} {
 proc read_constraints_after_estimate {} {
     read_constraints_with_tree
 }
+
+# Detailed route with antenna repair. The router's last count of violations
+# is taken from its own log. A diode needs a new route for its net, so each
+# round of antenna repair is followed by another detailed route, until none
+# is left or the rounds run out.
+proc route_with_antenna_repair {stage_reports} {
+    global antenna_iterations diode_cell
+    set violations [route_once $stage_reports]
+    for {set round 0} {$round < $antenna_iterations} {incr round} {
+        if {![check_antennas]} break
+        repair_antennas $diode_cell
+        set violations [route_once $stage_reports]
+    }
+    return $violations
+}
+
+proc route_once {stage_reports} {
+    utl::teeStringBegin
+    detailed_route -output_drc $stage_reports/drc.rpt -drc_report_iter_step 5 -verbose 1
+    set counts [regexp -all -inline {Number of violations = (\d+)} [utl::teeStringEnd]]
+    if {![llength $counts]} {
+        error "the detailed router reported no count of violations"
+    }
+    return [lindex $counts end]
+}

@@ -91,22 +91,7 @@ foreach {layer adjustment} $layer_adjustments {
 pin_access
 global_route -congestion_report_file $stage_reports/congestion.rpt -verbose
 
-proc route {} {
-    global stage_reports
-    utl::teeStringBegin
-    detailed_route -output_drc $stage_reports/drc.rpt -drc_report_iter_step 5 -verbose 1
-    set counts [regexp -all -inline {Number of violations = (\d+)} [utl::teeStringEnd]]
-    if {![llength $counts]} {
-        error "the detailed router reported no count of violations"
-    }
-    return [lindex $counts end]
-}
-set violations [route]
-for {set round 0} {$round < $antenna_iterations} {incr round} {
-    if {![check_antennas]} break
-    repair_antennas $diode_cell
-    set violations [route]
-}
+set violations [route_with_antenna_repair $stage_reports]
 
 # filler cells, checks
 filler_placement $fill_cells

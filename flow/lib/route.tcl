@@ -10,28 +10,8 @@ set stage_reports $reports/5_2_route
 file mkdir $stage_reports
 set_routing_layers -signal [join $signal_layers -]
 
-# detailed route
-# The router's last count of violations is taken from its own log.
-proc route {} {
-    global stage_reports
-    utl::teeStringBegin
-    detailed_route -output_drc $stage_reports/drc.rpt -drc_report_iter_step 5 -verbose 1
-    set counts [regexp -all -inline {Number of violations = (\d+)} [utl::teeStringEnd]]
-    if {![llength $counts]} {
-        error "the detailed router reported no count of violations"
-    }
-    return [lindex $counts end]
-}
-set violations [route]
-
-# antennas
-# A diode needs a new route for its net, so each round of repair is followed
-# by another detailed route, until none is left or the rounds run out.
-for {set round 0} {$round < $antenna_iterations} {incr round} {
-    if {![check_antennas]} break
-    repair_antennas $diode_cell
-    set violations [route]
-}
+# detailed route and antennas
+set violations [route_with_antenna_repair $stage_reports]
 
 # filler cells
 filler_placement $fill_cells

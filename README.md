@@ -7,34 +7,44 @@ eight multiply lanes and eight SRAMs. It is hardened as a flat macro on IHP
 SG13G2 at 133 MHz: an L-shaped block with two clocks, full scan and clock
 gating, placed four times by the chip.
 
-![Placed layout](doc/images/placed.png)
+![Routed layout](doc/images/routed.png)
 
-The picture shows the placed block on its 1668 x 1112 um outline. The
-north-east notch is kept empty for the down-converter, the SRAMs sit in both
-legs, and the TopMetal1 supply straps run north to south.
+The picture shows the routed block on its 1668 x 1112 um outline. The
+north-east notch is kept empty for the down-converter, the SRAM rows lie on
+the core's edges or back to back, and the TopMetal1 supply straps run north
+to south.
 
-The block is not signed off yet. The RTL is frozen, and the block has been
-taken through placement on the outline that the 52% rule gives. The clock
-tree and routing stages exist (`make cts grt route finish`), but global
-routing still overflows where the SRAM rows wall the west leg, so detailed
-routing, GDS and the whole sign-off run are the next work.
+The block is not signed off. The RTL is frozen, and the block has been taken
+from RTL to a routed, streamed GDS and through the whole sign-off run, which
+ends `SIGNOFF OPEN`. DRC, LVS, antennas, the power grid, IR drop, power,
+equivalence and the bench on the final netlist pass. Setup at the slow
+corner misses by 1.347 ns on 15 endpoints, and slew misses on 22 data pins
+and 14 clock pins, all from one accumulator that placement splits across
+two SRAM rows (run record First routed block and full sign-off). Each miss stands in
+`signoff/pending`.
 
 ## Targets and results
 
 | Target | Requirement | Measured | Where |
 |---|---|---|---|
-| Throughput | one input per 256/LANES cycles, one channel sample per 128/LANES | LANES = 8: 32 and 16 cycles | bench run `workload`, sign-off bench check |
-| Bit-exact against the model | every channel sample | all twelve bench runs, on RTL and on the synthesised netlist | `signoff run ... --only lock,design,bench` and `--only gatesim` (synthesised half) |
-| Coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 100% of lines, 99.7% of branches; 29 of 30 and 20 of 20 | `signoff run ... --only coverage,mutants` |
-| Size | about 32,000 cells | 32,496 cells after synthesis, 26,395 without buffers | `make synth`, `reports/synth_stat.txt` |
-| Compute clock | 7.518 ns at slow, 1.08 V, 125 C, 5% OCV | placed, ideal clocks: worst setup slack +0.222 ns | `make place`, `reports/timing_groups.txt` |
-| Starting utilisation | 52% of the area macros and halos leave free | 51.7% | `make check-floorplan` |
+| Throughput | one input per 256/LANES cycles, one channel sample per 128/LANES | LANES = 8: 32 and 16 cycles | bench run `workload`, `make throughput` |
+| Bit-exact against the model | every channel sample | all twelve bench runs, on RTL and on the final netlist | sign-off checks `bench` and `gatesim` |
+| Coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 100% of lines, 99.7% of branches; 29 of 30 and 20 of 20 | sign-off checks `coverage` and `mutants` |
+| Size | about 32,000 cells | 32,496 cells after synthesis, 26,373 logic cells and 38,619 placed in the final block | `make synth`, sign-off check `size` |
+| Compute clock | 7.518 ns at slow, 1.08 V, 125 C, 5% OCV | worst setup slack -1.347 ns (15 endpoints), +1.461 ns at typical | sign-off check `slack`, route-3 |
+| Hold | every corner | +0.042 ns at fast | sign-off check `slack`, route-3 |
+| Clock pins | 150 ps of slew at typical; port registers within 500 ps of the mean | 224 ps on 14 pins; 0.26 ns | sign-off check `clocks`, route-3 |
+| Clock spread | our bar: 0.5 ns on `clk`, 0.3 ns on `cfg_clk` | 1.645 ns and 0.015 ns at slow | `make clock-tree`, route-3 |
+| Starting utilisation | 52% of the area macros and halos leave free | 51.6%, and 61.4% in the final block | `make utilization` |
 | Outline | L, bounding box 1.5:1, notch 40% x 45% | 1668 x 1112 um, notch 667.2 x 500.4 um | `flow/campbellite_chn/setup.tcl` |
-| Routing | no overflow at global route | 3,189 overflows on the committed placement, 22 on the best trial placement | `runs/backend.rst` |
-| Hold at fast, detailed routing, DRC, LVS, IR drop, power | sign-off | not run yet | |
+| Routing | no overflow at global route, clean detailed route | 0 overflow at 30.2% usage; 0 router violations | `make grt`, sign-off check `routing` |
+| DRC and LVS | clean | clean | sign-off checks `drc` and `lvs` |
+| Power and IR drop | drop within 3% on each rail | 41.3 mW on the workload at typical; 2.15 mV (0.18%) | sign-off checks `power` and `ir` |
 
-Every figure comes from the commit that carries this README. The runs behind
-them are recorded in `runs/`.
+The figures of the routed block come from run route-3 (commit `4900f40`,
+the flow of this README's commit) and `signoff run` on it. The runs behind
+them are recorded in `runs/`, with short excerpts of the last sign-off in
+`runs/excerpts/`.
 
 ## Layout of the repository
 
@@ -70,14 +80,30 @@ shift simulation through all eight chains and four-state simulation after
 reset (each also run once on a damaged input, where it must fail). It ends with a line
 `test: N passed, N failed`.
 
-Stages of the flow are `make synth`, `make floorplan` and `make place`. Each
-saves its database in `build/flow/campbellite_chn/` and reruns only when the
-content of its inputs changes. `THREADS` pins the thread count (default 8).
+Stages of the flow are `make synth`, `floorplan`, `place`, `cts`, `grt`,
+`route`, `eco` and `finish`. Each saves its database in
+`build/flow/campbellite_chn/` and reruns only when the content of its inputs
+changes. `THREADS` pins the thread count (default 8). The ECO stage repairs
+timing on the extracted routed block and routes it again. `make views`
+writes the hand-off views (GDS, LEF, Liberty at each corner in its own
+session, netlist, SPEF and SDC).
+
+`make signoff` rebuilds everything, runs `signoff run
+signoff/campbellite_chn.toml` whole, and then the project's own checks, and
+writes `build/signoff/summary.txt`. In route-3, on 8 threads, the flow took
+32 minutes from the floorplan to GDS and the sign-off run 15, most of it the
+DRC.
 
 ## Checks of our own
 
-`signoff` does not trace scan chains or run a four-state simulation, so the
-project has two short scripts for them. `make scan-sim` writes the netlist
+`signoff` does not trace scan chains, run a four-state simulation, or
+measure the clock spread, utilisation by the plan's definition and
+throughput, so the project has short scripts for them. Each one's failure on
+a damaged input is part of `make test` or of its `-damaged` target.
+`make clock-tree` reports the earliest and latest register of each clock at
+each corner, `make utilization` runs the floorplan check on the final
+block, and `make throughput` reads the cycle counts of the bench's
+`workload` run. `make scan-sim` writes the netlist
 from the placed database, traces each chain from `scan_in[i]` to
 `scan_out[i]`, and shifts a walking one and a PRBS-15 pattern through all
 eight chains at gate level in Icarus. `make four-state-sim` runs Icarus on
