@@ -144,6 +144,24 @@ spread 1.645 ns at slow against 0.5), and the floorplan check, throughput
 on route-3, tried outside the flow, left the flow's own worst setup at
 -0.835 ns against -0.834, so the ECO runs once.
 
+``make signoff`` from a clean clone of ``4eb6aac`` took 48 minutes on 8
+threads and rebuilt the same block: the sign-off ended ``SIGNOFF OPEN``
+with the run record within its 2%, and its summary read as follows.
+
+.. code-block:: text
+
+   item            result  figure
+   flow            PASS    -
+   views           PASS    -
+   check-views     PASS    0 failures
+   signoff         OPEN    SIGNOFF OPEN campbellite_chn (not signed off): 27 passed; open: slack, clocks, electrical
+   clock-tree      OPEN    cfg_clk spread 0.015 ns at slow (bar 0.3), clk spread 1.645 ns at slow (bar 0.5)
+   throughput      PASS    LANES 8, 32 cycles per input, 16 cycles per output, 4.16 Msample/s in at 133 MHz
+   utilization     PASS    0 failures, utilization after placement: 61.4%, at most 70%
+   scan-sim        PASS    1808 cycles at 40 ns, 26.9 s
+   four-state-sim  PASS    fault none, 775 clk cycles, 772 clk and 285 cfg_clk checks, 0 unknowns, 0 errors
+   make signoff: 7 passed, 2 open, 0 failed
+
 Short excerpts of this run are in ``runs/excerpts/`` (worst setup and
 hold paths, the global-route congestion table, the nodes with the largest
 drop), written by ``make excerpts``, and the congestion map of the global
