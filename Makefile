@@ -74,10 +74,10 @@ $(OUT)/5_2_route.inputs: $(OUT)/5_1_grt.odb FORCE
 	@$(STAMP) $@ $< $(COMMON) $(SDC) $(FLOW_LIB)/route.tcl
 
 $(OUT)/5_3_eco.inputs: $(OUT)/5_2_route.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) $(SDC) $(FLOW_LIB)/eco.tcl
+	@$(STAMP) $@ $< $(COMMON) $(SDC) $(FLOW_LIB)/extract.tcl $(FLOW_LIB)/eco.tcl
 
 $(OUT)/6_final.inputs: $(OUT)/5_3_eco.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) $(SDC) constraints/$(DESIGN).shift.sdc $(FLOW_LIB)/finish.tcl $(FLOW_LIB)/shift_report.tcl $(TIMING_REPORTS)
+	@$(STAMP) $@ $< $(COMMON) $(SDC) constraints/$(DESIGN).shift.sdc $(FLOW_LIB)/extract.tcl $(FLOW_LIB)/finish.tcl $(FLOW_LIB)/shift_report.tcl $(TIMING_REPORTS)
 
 $(OUT)/1_synth.v: $(OUT)/1_synth.inputs
 	@mkdir -p $(REPORTS) $(LOGS)
@@ -109,8 +109,8 @@ $(OUT)/5_2_route.odb: $(OUT)/5_2_route.inputs
 	@mkdir -p $(REPORTS) $(LOGS)
 	$(OPENROAD) -log $(LOGS)/5_2_route.log $(FLOW_LIB)/route.tcl
 
-# Timing is repaired once more on extracted parasitics, and only the nets
-# that the repair touched are routed again.
+# Timing and electrical limits are repaired on extracted parasitics and the
+# block routed again, in up to three rounds.
 $(OUT)/5_3_eco.odb: $(OUT)/5_3_eco.inputs
 	@mkdir -p $(REPORTS) $(LOGS)
 	$(OPENROAD) -log $(LOGS)/5_3_eco.log $(FLOW_LIB)/eco.tcl
@@ -124,8 +124,10 @@ $(OUT)/6_final.def $(OUT)/6_final.v: $(OUT)/6_final.odb
 
 # The GDS is streamed from the DEF with the platform's layer map and every
 # LEF by its full path, and the cell and SRAM layouts merged in.
+NOTCH = $(shell echo 'source $(BLOCK_DIR)/setup.tcl; puts $$notch' | tclsh)
+
 $(OUT)/6_final.gds: $(OUT)/6_final.def $(OUT)/6_final.odb scripts/stream_gds.py
-	$(PYTHON_EXE) scripts/stream_gds.py --def $< --top $(DESIGN) \
+	$(PYTHON_EXE) scripts/stream_gds.py --def $< --top $(DESIGN) --notch $(NOTCH) \
 		--tech $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
 		--lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 			$(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef) \

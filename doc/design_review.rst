@@ -12,8 +12,9 @@ A row is closed when the test or run in its "Covered by" column passes. The
 bench runs are those of the self-checking testbench, and the model tests are
 in ``model/test_chn_model.py``. The status below is that of the sign-off bench
 check with all twelve runs passing, the model tests, the job-list check and
-the placement of the 1668 x 1112 um outline. The netlist runs (gate-level
-simulation of the same bench) have not been made yet.
+the placement of the 1668 x 1112 um outline. The netlist runs are the
+gate-level simulation of the same bench on the final routed netlist, which
+sign-off makes, and they passed on the routed block of commit 4900f40.
 
 .. list-table::
    :header-rows: 1
@@ -100,7 +101,7 @@ simulation of the same bench) have not been made yet.
        synchronously. R11 completes this fix.
      - Run ``reset_clk`` (plans read back unchanged after ``rst_n`` pulses
        at random phases in mid-traffic), on RTL and on the netlist.
-     - closed on RTL, netlist run open
+     - closed, netlist runs passed at sign-off on commit 4900f40
    * - R8
      - After a switch, levels two and three still read the old plan for up
        to two frames, and a host write to that plan landed at an
@@ -132,7 +133,7 @@ simulation of the same bench) have not been made yet.
        stays near 52%.
      - Placement run, with utilisation by region from
        ``scripts/check_floorplan.py`` and the congestion map.
-     - open: 47.2% under the notch after placement, congestion map not yet clean
+     - closed: 53.9% under the notch after placement, 0 overflow (route-6, column floorplan)
    * - R11
      - The released reset of R7 still asserted asynchronously, so an
        ``rst_n`` edge reached the SRAM pin registers unevenly. The address
@@ -145,7 +146,7 @@ simulation of the same bench) have not been made yet.
      - Run ``reset_clk`` (plans read back unchanged after ``rst_n`` pulses
        at random phases during coefficient writes). Static timing of the
        ``rst_sync_n`` paths.
-     - closed on RTL, netlist run open
+     - closed, netlist runs passed at sign-off on commit 4900f40
    * - R12
      - The port did not say when ``reg_req`` must fall. A four-phase host
        still holding ``reg_req`` after ``reg_ack`` was taken as a new
@@ -188,6 +189,88 @@ simulation of the same bench) have not been made yet.
        landed, and a newer PLAN_NEXT replaces a pending one.
      - Runs ``past_switch`` and ``collisions``.
      - closed
+
+Rows R16 to R22 come from the review of the column floorplan (the plan,
+section Floorplan), made on its placed and globally routed trial database
+before the first full run on it. The review worked the banked read, the
+accumulate loop, the channels, the clock branches, the pin escapes and the
+column grids from placed positions and the global-route map.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 28 22 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R16
+     - One select register, ``mask_first_product``, drove the 80 load
+       selects of both masking accumulators, placed 1.1 mm apart. Three
+       ``sg13g2_buf_1`` stages took 1.70 ns and the path arrived at
+       5.44 ns, against 4.16 ns in the plan.
+     - Low
+     - Each accumulator has its own kept copy of the model and masking
+       select registers.
+     - Setup of the accumulate group at every stage, and the bench,
+       gate-level, equivalence and mutant runs on the changed RTL.
+     - closed: accumulate group +1.155 ns in the flow, sign-off ``slack`` passes (route-7)
+   * - R17
+     - The plan allowed 0.06 ns of clock derate. With 2.2 to 2.8 ns of
+       insertion delay and the SRAM clock pins on a branch of their own,
+       the bank-to-gather path lost 0.255 ns to it.
+     - Medium
+     - The budgets allow 0.26 ns between an SRAM and a register and
+       0.15 ns inside one tree. The banked read keeps 0.57 ns.
+     - Sign-off check ``slack`` on the routed block.
+     - closed: sign-off ``slack`` passes, banked read +0.515 ns in the flow (route-7)
+   * - R18
+     - ``m_axis_tready`` reaches the output FIFO's free count
+       (``out_free``) through the pop logic, and the scheduler reads that
+       count near the notch. The path crossed 1.6 mm through 13 cells with
+       0.118 ns of slack after the tree.
+     - Medium
+     - None in the RTL, which is frozen. The path is timed as a port path
+       with its 3.8 ns input budget and repaired with the 0.3 ns margin.
+     - Sign-off check ``slack``, path group ``port_in``.
+     - closed: +0.161 ns at sign-off, the worst path (route-7)
+   * - R19
+     - The write-back's output mux drove the output FIFO words and the bank
+       logic 700 um apart, 211 fF, 1.235 ns with 1.32 ns of slew.
+     - Low
+     - Repair at global route and in the ECO with 20% slew and
+       capacitance margin.
+     - Sign-off checks ``slack`` and ``electrical``.
+     - closed: no capacitance miss at sign-off (route-7)
+   * - R20
+     - The plan said that Metal5 crosses a column along its whole length.
+       The supply via stacks block it near the straps, and 806 of 1,868
+       tracks over a 64x64 column are free. 200 nets cross ``u_mask0``.
+     - Low
+     - The plan gives the free tracks, and the crossing nets fit them.
+     - Global route without overflow.
+     - closed: 0 overflow at 29.4% (route-7)
+   * - R21
+     - With ``u_mask0`` at x = 194.36 um, the centres of its pins fell
+       0.09 um inside the global router's first tile over the macro, where
+       Metal3 is blocked. Global route ended with 60 to 81 overflows, all
+       at ``u_mask0``.
+     - High
+     - ``u_mask0`` moves to x = 198 um, which keeps a VDD strap over its
+       ``VDDARRAY!`` zone.
+     - Global route without overflow.
+     - closed: 0 overflow (route-4 to route-7)
+   * - R22
+     - The tree builder's own balancing left the gated groups from 0.22 ns
+       before to 0.27 ns after the ungated registers, and the registers'
+       arrivals spread over 0.557 ns at slow, against the plan's 0.5 ns.
+     - Medium
+     - Each clock gate is brought to the ungated mean by a buffer chain or
+       an earlier tree net, from measured arrivals.
+     - ``make clock-tree`` at every corner.
+     - open: 0.800 ns at slow after the ECO (route-7)
 
 Three results of the budget review are not faults but bind the design. The
 accumulate loop closes only with a parallel-prefix adder, so

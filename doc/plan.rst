@@ -471,56 +471,76 @@ down-converter. The first trial runs used a working outline of
 x = 1000.8 um and y = 611.6 um, computed by the rule in the section Outline
 and utilisation below from the synthesised cell area with scan flops.
 
-The macro placement follows the data, with one rule from the layout: every
-row of macros lies on an edge of the core, or back to back with another row,
-and faces the logic with its pins. The SRAMs block Metal1 to Metal4, and
-Metal5, the only signal layer left above them, runs east to west, so no
-signal crosses a macro row upright. A channel between two rows that is
-closed at one end forces every net between it and the rest of the block
-round the open end. The first arrangement, with five rows stacked in the west
-leg, walled that leg into such channels and left 3,189 global-route
-overflows (the Campbellite-CHN back-end record, section Clock trees and
-global routing).
+The macro placement follows the data, with one rule from the layout: no
+group of logic may reach its partners only round a macro. The SRAMs block
+Metal1 to Metal4, and Metal5, the only signal layer left above them, runs
+east to west. A macro row therefore blocks every signal that would cross it
+upright, while a macro turned into a column, 64 or 119 um wide, is crossed by
+Metal5 along its whole length. The supply vias over a column take part of
+that Metal5, and 806 of the 1,868 tracks over a 64x64 column are left
+(design review, row R20). Rows lie on an edge of the core, with their
+pins facing inwards. Where macros must stand inside the block, they stand
+as columns.
 
-The four model banks feed the pre-adders from both sides. The two
-second-half banks take the north edge of the west leg with their pins
-facing south, and the two first-half banks lie across the lower part of the
-west leg with their pins facing north. The band between them, 519 um high
-and open to the east where the bottom leg runs under the notch, holds both
-gather strips, the pre-adders, the model lanes and accumulators, and at its
-west end the output FIFO beside the stream-out pins.
+The earlier arrangement broke this rule. ``u_mask0`` lay back to back with the
+first-half banks, one row from x = 20 to 877 um, and the masking lanes and
+accumulators in the channel below it reached the write-back above it only
+round the row's east end. The placer spread one masking accumulator across
+the row, and its worst path at sign-off crossed a 264 fF net of about 1 mm
+(the run record Macro columns).
 
-The masking macros face each other across a channel in the bottom leg's west
-part, with the masking gather and pre-adders in it. ``u_mask0`` lies back to
-back with the first-half banks, so the two rows leave only their halos
-between them. The channel opens east into the bottom leg, where the masking
-lanes and accumulators, rounding and write-back stand.
+The four model banks face each other across the band that holds the model
+datapath. The first-half banks lie on the south edge with their pins facing
+north, and the second-half banks on the north edge of the west leg with
+their pins facing south. The band is 834 um high. It holds both gather
+strips at the bank pins, the pre-adders, the model lanes and accumulators,
+the write-back, and at its west end the output FIFO beside the stream-out
+pins. Its east side opens into the bottom leg under the notch, the inner
+corner, where the write-back meets the input FIFO and the control.
+
+The masking macros are columns on the west edge, facing each other across a
+channel 113.6 um wide that holds the masking gather and pre-adders. The
+channel opens north into the west leg, and Metal5 carries the rest over
+``u_mask0`` to the masking lanes and accumulators in the west part of the
+band. ``u_mask1`` is turned R90, with its pins east, and ``u_mask0`` is turned
+and mirrored (MXR90), with its pins west, so that the two words' bits lie at
+the same height on both sides of the channel.
 
 The coefficient macros are read one cycle ahead of their taps and can
-afford a pipeline cycle of wire, so they go where they cost least: the east
-end of the bottom leg, one under the notch edge with pins facing south and
-one on the south edge with pins facing north. Their registers sit at the
-pins in the channel between them, next to the register port. The input FIFO
-lies along the notch edge next to the stream-in pins, which use the part of
-that edge west of ``u_coef0``, and the south pins lie between ``u_mask1``
-and ``u_coef1``.
+afford a pipeline cycle of wire. ``u_coef0`` lies under the notch edge with
+its pins facing south, and ``u_coef1`` is a column on the east edge with its
+pins facing west. Their registers sit at the pins, next to the register
+port and the control. The input FIFO lies along the notch edge next to the
+stream-in pins, and the south pins lie between ``u_bank1`` and ``u_coef1``.
 
-========================  ==============  =====================
-Macro                     Orientation     Lower-left (um)
-========================  ==============  =====================
-``u_mask1``               MX, pins north  (20, 20)
-``u_mask0``               R0, pins south  (20, 250)
-``u_bank0``, ``u_bank1``  MX, pins north  (20, 335), (460, 335)
-``u_bank2``, ``u_bank3``  R0, pins south  (20, 973), (460, 973)
-``u_coef0``               R0, pins south  (1231, 482)
-``u_coef1``               MX, pins north  (1231, 20)
-========================  ==============  =====================
+========================  =====================  =====================
+Macro                     Orientation            Lower-left (um)
+========================  =====================  =====================
+``u_mask1``               R90, pins east         (20, 20)
+``u_mask0``               MXR90, pins west       (198, 20)
+``u_bank0``, ``u_bank1``  MX, pins north         (282.36, 20), (722.4, 20)
+``u_bank2``, ``u_bank3``  R0, pins south         (130, 973), (570, 973)
+``u_coef0``               R0, pins south         (1231, 482)
+``u_coef1``               MXR90, pins west       (1529.22, 20)
+========================  =====================  =====================
 
-With these positions the masking channel is 165.6 um high, the band between
-the bank rows is 519.2 um high, and the channel between the coefficient
-macros is 343.2 um high and 416.6 um wide. The two banks of each row are
-23.4 um apart, and the passage between the first-half banks and the
-coefficient macros is 354.4 um wide.
+.. figure:: images/placed.png
+
+   The placed block of run route-6, written by ``make picture``. The
+   masking columns stand on the west edge, the model banks on the south
+   edge and the north edge of the west leg, and the coefficient macros
+   under the notch and on the east edge.
+
+The masking columns are 784.48 um high and end at y = 804.5 um, which leaves
+the west edge from there to the second-half banks for the stream-out pins.
+The two banks of each row are 23.4 um apart. ``u_coef1`` ends 45.4 um below
+``u_coef0``.
+
+The global placer of this OpenROAD version centres a turned macro with its
+unturned size, which puts the pins of a 64x64 column 360 um away from where
+they are. While it runs, each signal pin of a turned macro is stood in for
+by a fixed cell at the pin, and the pins are joined again before
+legalisation.
 
 Nothing is placed or routed in the notch, on any layer. Signals use Metal1
 to Metal5.
@@ -533,16 +553,25 @@ which are also the block's supply pins (``VDD`` and ``VSS``). TopMetal2 stays
 empty for the chip's grid, so the kit's stock grid, which uses it, is not
 used. Outside the macros Metal5 carries no supply and is left to signals.
 
-The SRAM supply pins are vertical Metal4 stripes. ``VSS!`` and some of the
-``VDD!`` stripes run the full height, the other ``VDD!`` stripes cover the
-38.8 um next to the signal pins, and ``VDDARRAY!`` covers the rest, from
-45.5 um up. On a 256x32 macro that zone
-is 73.3 um high, but on a 64x64 macro it is only 18.9 um high, and a strap
-pitch set for the core would miss it. Each macro therefore gets its own
+The SRAM supply pins are Metal4 stripes across the macro's short side.
+``VSS!`` and four of the ``VDD!`` stripes cross the whole macro, the other
+``VDD!`` stripes cover the 38.8 um next to the signal pins, and
+``VDDARRAY!`` covers the rest, from 45.5 um on. On a 256x32 macro that zone
+is 73.3 um deep, but on a 64x64 macro it is only 18.9 um, and a strap pitch
+set for the core would miss it. Each macro in a row therefore gets its own
 horizontal Metal5 straps, laid over its ``VDD!`` and ``VDDARRAY!`` zones as
-placed and connected down to Metal4 and up to TopMetal1. For the 64x64
-macros the ``VDDARRAY!`` zone lies at y = 295.5 to 314.4 um in ``u_mask0``
-and, mirrored, at y = 20.0 to 38.9 um in ``u_mask1``.
+placed and connected down to Metal4 and up to TopMetal1.
+
+The columns keep Metal5 free for the signals that cross them. Their supply
+stripes run east to west, and the core's TopMetal1 straps cross them, so
+each column has its stripes tied straight up to TopMetal1. The core straps
+alternate VDD and VSS every 37.8 um, which covers a column of 64.36 um with
+at least one strap of each, but not both supply zones of a 64x64 macro with
+VDD. Each column is therefore placed so that a VDD strap lies over its
+``VDDARRAY!`` zone (18.9 um wide), and its ``VDD!`` stripes are fed through
+the four that cross the whole macro. The 256x32 column of ``u_coef1`` is wide
+enough for a VDD strap over each zone. The floorplan stage stops if any SRAM
+supply pin is left without a connection.
 
 Static IR drop is at most 3% of the supply on each of ``VDD`` and ``VSS``
 (36 mV at the 1.2 V typical corner), with the power of the sustained
@@ -682,9 +711,9 @@ Bounding box                1668 x 1112                                     1,85
 Notch                       667.2 x 500.4, from (1000.8, 611.6)             333,867
 Core, 10 um margin          1648 x 1092 - 667.2 x 500.4                     1,465,749
 Macros                      as above                                        397,909
-Free for cells              measured by ``scripts/check_floorplan.py``      976,317
+Free for cells              measured by ``scripts/check_floorplan.py``      976,920
 Cells with scan flops       ``A_cell``                                      504,900
-Starting utilisation        504,900 / 976,317                               51.7%
+Starting utilisation        504,900 / 976,920                               51.7%
 ==========================  ==============================================  ===============
 
 The working outline of the first trial runs, 1600 x 1066 um, left
@@ -699,9 +728,14 @@ Timing budgets
 The block is one flat level, so flat timing across a hierarchy does not
 apply. All budgets are at the slow corner (1.08 V, 125 C), against the
 ``clk`` period of 7.518 ns less 0.226 ns of setup uncertainty, which leaves
-7.292 ns. Cell delays on the data path are derated by 5%. We allow 0.06 ns
-for the derate on the unshared part of the clock paths, about 0.6 ns of
-insertion delay at 5% on each side.
+7.292 ns. Cell and wire delays are derated by 5%, on the clock paths too.
+The clock trees have 2.2 to 2.8 ns of insertion delay at this corner, and
+the SRAM clock pins hang on a branch of their own that shares only the
+first buffers with the registers' tree. We therefore allow 0.26 ns for the
+derate on the unshared part of the clock paths between an SRAM and a
+register, and 0.15 ns between two registers of one tree. The first
+allowance of 0.06 ns assumed 0.6 ns of insertion delay and was too small
+(design review, row R17).
 
 The figures below were read from the PDK's Liberty files at
 ``slow_1p08V_125C``. For the SRAMs these are the libraries
@@ -745,14 +779,14 @@ Buffer and wire to the bank mux                 0.26
 2:1 mux (``sg13g2_mux2_1``, 0.2 ns input slew)  0.35
 Data path with 5% derate, 5.80 x 1.05           6.09
 Gather register setup                           0.37
-Clock path derate                               0.06
-Required                                        6.52
+Clock path derate                               0.26
+Required                                        6.72
 Available                                       7.29
-Margin                                          0.77
+Margin                                          0.57
 ==============================================  ====
 
 The masking gather has no bank mux, and the same sum for a 64x64 read gives
-6.18 ns, a margin of 1.11 ns. The write side into the SRAM pins is short.
+6.38 ns, a margin of 0.91 ns. The write side into the SRAM pins is short.
 A pin register, one hold buffer and 0.1 ns of wire ahead of a 0.45 ns setup
 need about 1.8 ns.
 
@@ -782,16 +816,26 @@ Prefix adder, XOR, 6 levels of AO21, XOR  2.10               2.10
 Enable mux                                0.30               0.30
 Wire and fan-out, 10%                     0.45               0.36
 Data path with 5% derate                  5.15               4.16
-Setup and clock path derate               0.43               0.43
-Required                                  5.58               4.59
-Margin against 7.29                       1.71               2.70
+Setup and clock path derate               0.52               0.52
+Required                                  5.67               4.68
+Margin against 7.29                       1.62               2.61
 ========================================  =================  ==============
+
+The load select reaches all 40 bits of an accumulator. Each accumulator
+therefore has its own copy of the select register, placed with it. With one
+register for a pair of accumulators 1.1 mm apart, the select took 1.70 ns
+through three buffer stages and the path arrived at 5.44 ns (design review,
+row R16).
 
 The multiply stage is summed the same way. Clock to Q (0.44 ns), Booth
 encoding and selection with the select lines buffered across 18 bits (about
 1.2 ns) and four 3:2 levels for the nine rows (2.16 ns) give 3.80 ns, or
 4.39 ns with 10% for wire and the derate. With setup and clock derate it
-needs 4.82 ns, a margin of 2.47 ns.
+needs 4.91 ns, a margin of 2.38 ns.
 
-The banked read is the tighter of the two critical paths, with 0.77 ns to
-spare. Nothing else may be added to its cycle.
+The banked read is the tighter of the two critical paths by budget, with
+0.57 ns to spare, and nothing else may be added to its cycle. On the placed
+block, paths that the budgets do not list came closer. The stream-out ready
+input crosses the block to the output FIFO's free count, and the write-back
+mux drives the FIFO words and the bank logic 700 um apart (design review,
+rows R18 and R19). Their figures are in the run records.

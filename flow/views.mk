@@ -5,14 +5,22 @@ FINAL := $(OUT)/6_final.odb
 VIEW_COMMON := $(COMMON) $(FLOW_LIB)/view_common.tcl
 CLOCK_PORTS := clk cfg_clk
 
+CORNER_VIEWS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 LIB_SLOW := $(VIEWS)/$(DESIGN)_slow_1p08V_125C.lib
 LIB_TYP := $(VIEWS)/$(DESIGN)_typ_1p20V_25C.lib
 LIB_FAST := $(VIEWS)/$(DESIGN)_fast_1p32V_m40C.lib
+SPEFS := $(foreach view,$(CORNER_VIEWS),$(VIEWS)/$(DESIGN)_$(view).spef)
 
-# Timing views read the extracted SPEF. VIEW_PARASITICS=estimate times a
-# database that is not detailed-routed yet, on estimated wires.
-VIEW_PARASITICS ?= $(VIEWS)/$(DESIGN).spef
-PARASITIC_INPUT := $(filter-out estimate,$(VIEW_PARASITICS))
+# Timing views read the SPEF of their own corner. VIEW_PARASITICS=estimate
+# times a database that is not detailed-routed yet, on estimated wires.
+VIEW_PARASITICS ?= extracted
+ifeq ($(VIEW_PARASITICS),estimate)
+CORNER_SPEF :=
+SPEF_SLOW_FAST :=
+else
+CORNER_SPEF := $(VIEWS)/$(DESIGN)_%.spef
+SPEF_SLOW_FAST := $(filter-out %typ_1p20V_25C.spef,$(SPEFS))
+endif
 
 VIEW_SESSION = VIEWS=$(VIEWS) PARASITICS=$(VIEW_PARASITICS) CLOCK_PORTS="$(CLOCK_PORTS)" $(OPENROAD)
 
@@ -20,7 +28,7 @@ VIEW_SESSION = VIEWS=$(VIEWS) PARASITICS=$(VIEW_PARASITICS) CLOCK_PORTS="$(CLOCK
 
 gds: $(VIEWS)/$(DESIGN).gds
 netlist: $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).pg.v
-spef: $(VIEWS)/$(DESIGN).spef
+spef: $(SPEFS)
 sdc: $(VIEWS)/$(DESIGN).func.sdc $(VIEWS)/$(DESIGN).shift.sdc
 lef: $(VIEWS)/$(DESIGN).lef
 lib: $(LIB_SLOW) $(LIB_TYP) $(LIB_FAST)
@@ -34,11 +42,11 @@ $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).pg.v &: $(FINAL) $(VIEW_COMMON) $(FLOW_L
 	@mkdir -p $(VIEWS) $(LOGS)
 	$(VIEW_SESSION) -log $(LOGS)/view_netlist.log $(FLOW_LIB)/view_netlist.tcl
 
-$(VIEWS)/$(DESIGN).spef: $(FINAL) $(VIEW_COMMON) $(FLOW_LIB)/view_spef.tcl
+$(VIEWS)/$(DESIGN)_%.spef: $(FINAL) $(VIEW_COMMON) $(FLOW_LIB)/extract.tcl $(FLOW_LIB)/view_spef.tcl
 	@mkdir -p $(VIEWS) $(LOGS)
-	$(VIEW_SESSION) -log $(LOGS)/view_spef.log $(FLOW_LIB)/view_spef.tcl
+	SPEF=$@ $(VIEW_SESSION) -log $(LOGS)/view_spef_$*.log $(FLOW_LIB)/view_spef.tcl
 
-$(VIEWS)/$(DESIGN).%.sdc: $(FINAL) $(PARASITIC_INPUT) constraints/$(DESIGN).%.sdc $(VIEW_COMMON) $(FLOW_LIB)/view_sdc.tcl
+$(VIEWS)/$(DESIGN).%.sdc: $(FINAL) $(SPEF_SLOW_FAST) constraints/$(DESIGN).%.sdc $(VIEW_COMMON) $(FLOW_LIB)/view_sdc.tcl
 	@mkdir -p $(VIEWS) $(LOGS)
 	MODE=$* $(VIEW_SESSION) -log $(LOGS)/view_sdc_$*.log $(FLOW_LIB)/view_sdc.tcl
 
@@ -48,30 +56,51 @@ $(VIEWS)/$(DESIGN).lef: $(FINAL) $(VIEW_COMMON) $(FLOW_LIB)/view_lef.tcl
 
 # Each corner is modelled in a session of its own. With several corners
 # loaded, the fast model gets the slow corner's clock-to-output.
-$(VIEWS)/$(DESIGN)_%.lib: $(FINAL) $(PARASITIC_INPUT) $(SDC) $(VIEW_COMMON) $(FLOW_LIB)/view_lib.tcl
+$(VIEWS)/$(DESIGN)_%.lib: $(FINAL) $(CORNER_SPEF) $(SDC) $(VIEW_COMMON) $(FLOW_LIB)/view_lib.tcl $(FLOW_LIB)/port_figure.tcl
 	@mkdir -p $(VIEWS) $(LOGS)
 	LIBERTY=$@ $(VIEW_SESSION) -log $(LOGS)/view_lib_$*.log $(FLOW_LIB)/view_lib.tcl
 
 # view checks
-CHECK_VIEWS = python3 scripts/check_views.py --design $(DESIGN) --setup $(BLOCK_DIR)/setup.tcl --netlist $(VIEWS)/$(DESIGN).v
+CHECK_VIEWS = $(PYTHON_EXE) scripts/check_views.py --design $(DESIGN) --setup $(BLOCK_DIR)/setup.tcl --netlist $(VIEWS)/$(DESIGN).v
+LAYER_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 
-check-views: $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).lef $(LIB_SLOW) $(LIB_TYP) $(LIB_FAST)
+# The flat block's port timing at each corner, in an OpenSTA session of its
+# own on the hand-off netlist and that corner's SPEF
+PORT_TIMING := $(REPORTS)/port_timing
+PORT_TABLES := $(foreach view,$(CORNER_VIEWS),$(PORT_TIMING)/$(DESIGN)_$(view).txt)
+TIMING_PAIRS := $(foreach view,$(CORNER_VIEWS),--timing $(VIEWS)/$(DESIGN)_$(view).lib $(PORT_TIMING)/$(DESIGN)_$(view).txt)
+
+$(PORT_TIMING)/$(DESIGN)_%.txt: $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_%.spef $(SDC) $(COMMON) $(FLOW_LIB)/view_port_timing.tcl $(FLOW_LIB)/port_figure.tcl
+	@mkdir -p $(PORT_TIMING) $(LOGS)
+	VIEWS=$(VIEWS) PORT_TIMING=$@ sta -no_init -no_splash -exit -threads $(THREADS) $(FLOW_LIB)/view_port_timing.tcl \
+		> $(LOGS)/port_timing_$*.log 2>&1 || { tail -n 5 $(LOGS)/port_timing_$*.log; exit 1; }
+	tail -n 1 $(LOGS)/port_timing_$*.log
+	test -s $@
+
+check-views: $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).gds $(LIB_SLOW) $(LIB_TYP) $(LIB_FAST) $(PORT_TABLES)
 	@mkdir -p $(REPORTS)
 	$(CHECK_VIEWS) --lef $(VIEWS)/$(DESIGN).lef --slow $(LIB_SLOW) --fast $(LIB_FAST) --liberty $(LIB_TYP) \
+		--gds $(VIEWS)/$(DESIGN).gds --layer-map $(LAYER_MAP) $(TIMING_PAIRS) \
 		| tee $(REPORTS)/check_views.txt; exit $${PIPESTATUS[0]}
 
-# Each damaged copy must fail: a pin of the LEF moved into the notch, a
-# Liberty view without the port s_axis_tvalid, and the slow view given as the
-# fast one, as a session with both corners loaded would write it.
+# Each damaged copy must fail: a pin of the LEF moved into the notch, the
+# L's polygon replaced by a rectangle, a Liberty view without the port
+# s_axis_tvalid, the slow view given as the fast one, as a session with both
+# corners loaded would write it, a slow view whose setup of s_axis_tvalid
+# is 30 ps late, and a port timing table cut off in the middle of a line.
 DAMAGED := $(REPORTS)/damaged_views
 
-check-views-damaged: $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).lef $(LIB_SLOW) $(LIB_FAST)
+check-views-damaged: $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).lef $(LIB_SLOW) $(LIB_FAST) $(PORT_TIMING)/$(DESIGN)_slow_1p08V_125C.txt
 	@mkdir -p $(DAMAGED)
 	sed '/PIN s_axis_tvalid/,/END s_axis_tvalid/s/RECT [^;]*;/RECT 1300.000 900.000 1300.200 901.000 ;/' \
 		$(VIEWS)/$(DESIGN).lef > $(DAMAGED)/notch.lef
 	! $(CHECK_VIEWS) --lef $(DAMAGED)/notch.lef --slow $(LIB_SLOW) --fast $(LIB_FAST) > $(DAMAGED)/notch.txt
 	cat $(DAMAGED)/notch.txt
 	grep -q "shape of pin s_axis_tvalid on Metal2 at .* lies in the notch" $(DAMAGED)/notch.txt
+	sed 's/POLYGON .*;/RECT 0.000 0.000 10.000 10.000 ;/' $(VIEWS)/$(DESIGN).lef > $(DAMAGED)/box.lef
+	! $(CHECK_VIEWS) --lef $(DAMAGED)/box.lef --slow $(LIB_SLOW) --fast $(LIB_FAST) > $(DAMAGED)/box.txt
+	tail -n 2 $(DAMAGED)/box.txt
+	grep -q "the OVERLAP layer holds 1 shapes, not one polygon" $(DAMAGED)/box.txt
 	awk '/pin\("s_axis_tvalid"\)/ { skip = 1; depth = 0 } skip { depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (depth <= 0) skip = 0; next } { print }' \
 		$(LIB_SLOW) > $(DAMAGED)/no_port.lib
 	! $(CHECK_VIEWS) --lef $(VIEWS)/$(DESIGN).lef --slow $(DAMAGED)/no_port.lib --fast $(LIB_FAST) > $(DAMAGED)/no_port.txt
@@ -80,6 +109,26 @@ check-views-damaged: $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).lef $(LIB_SLOW) $(L
 	! $(CHECK_VIEWS) --lef $(VIEWS)/$(DESIGN).lef --slow $(LIB_SLOW) --fast $(LIB_SLOW) > $(DAMAGED)/slow_as_fast.txt
 	tail -n 3 $(DAMAGED)/slow_as_fast.txt
 	grep -q "clock-to-output of .* at fast, more than 80% of" $(DAMAGED)/slow_as_fast.txt
+	awk '/ pin\("s_axis_tvalid"\)/ { inside = 1 } inside && /timing_type : setup_rising/ { armed = 1 } \
+		armed && /values\(/ { match($$0, /"[^"]*"/); value = substr($$0, RSTART + 1, RLENGTH - 2) + 0.030; \
+		sub(/"[^"]*"/, "\"" sprintf("%.5f", value) "\""); armed = 0; inside = 0 } { print }' \
+		$(LIB_SLOW) > $(DAMAGED)/$(DESIGN)_slow_1p08V_125C.lib
+	! $(CHECK_VIEWS) --lef $(VIEWS)/$(DESIGN).lef --slow $(DAMAGED)/$(DESIGN)_slow_1p08V_125C.lib --fast $(LIB_FAST) \
+		--timing $(DAMAGED)/$(DESIGN)_slow_1p08V_125C.lib $(PORT_TIMING)/$(DESIGN)_slow_1p08V_125C.txt > $(DAMAGED)/late_setup.txt
+	tail -n 3 $(DAMAGED)/late_setup.txt
+	grep -q "setup of s_axis_tvalid (rise) is .* +30 ps" $(DAMAGED)/late_setup.txt
+	head -c -20 $(PORT_TIMING)/$(DESIGN)_slow_1p08V_125C.txt > $(DAMAGED)/cut_table.txt
+	! $(CHECK_VIEWS) --lef $(VIEWS)/$(DESIGN).lef --slow $(LIB_SLOW) --fast $(LIB_FAST) \
+		--timing $(LIB_SLOW) $(DAMAGED)/cut_table.txt > $(DAMAGED)/cut_table_check.txt
+	tail -n 2 $(DAMAGED)/cut_table_check.txt
+	grep -q "cut_table.txt: unread line" $(DAMAGED)/cut_table_check.txt
+
+# figures of the integration notes, from this build and its sign-off run
+.PHONY: integration-figures
+integration-figures: $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).gds $(LIB_SLOW) $(LIB_TYP) $(LIB_FAST) $(PORT_TABLES)
+	$(PYTHON_EXE) scripts/integration_figures.py --design $(DESIGN) --setup $(BLOCK_DIR)/setup.tcl --build $(OUT) \
+		--signoff $(SIGNOFF_OUT)/$(DESIGN) --limits signoff/$(DESIGN).limits.toml | tee $(REPORTS)/integration_figures.txt; \
+		exit $${PIPESTATUS[0]}
 
 # clock tree at each corner
 # Each bar holds the spread of arrival over all sinks of a clock, at every
@@ -91,7 +140,7 @@ CLOCK_TREE_REPORTS := $(REPORTS)/clock_tree
 
 .PHONY: clock-tree clock-tree-damaged throughput throughput-damaged utilization
 
-clock-tree: $(FINAL) $(PARASITIC_INPUT)
+clock-tree: $(FINAL) $(if $(CORNER_SPEF),$(SPEFS))
 	@mkdir -p $(CLOCK_TREE_REPORTS) $(LOGS)
 	rm -f $(CLOCK_TREE_REPORTS)/clock_tree_*.txt
 	for corner in $(CLOCK_TREE_CORNERS); do \

@@ -30,11 +30,9 @@ module chn_lanes #(
   logic [39:0] mask_sum [GROUP];
   logic [39:0] mask_carry [GROUP];
   logic        model_valid_product;
-  logic        model_first_product;
   logic        model_last_product;
   logic        mask_last_product;
   logic        mask_valid_product;
-  logic        mask_first_product;
   logic        mask_clk;
 
   always_ff @(posedge clk) begin
@@ -52,9 +50,7 @@ module chn_lanes #(
   end
 
   always_ff @(posedge clk) begin
-    model_first_product <= model_first_preadd;
     model_last_product <= model_last_preadd;
-    mask_first_product <= mask_first_preadd;
     mask_last_product <= mask_last_preadd;
   end
 
@@ -107,6 +103,17 @@ module chn_lanes #(
     logic [PRODUCTS*40-1:0] model_carries;
     logic [PRODUCTS*40-1:0] mask_sums;
     logic [PRODUCTS*40-1:0] mask_carries;
+    logic                   model_first_product;
+    logic                   mask_first_product;
+
+    // Each accumulator has its own copy of the first-tap select, placed with
+    // it. A single register drove all 80 select inputs of a pair, 1.1 mm
+    // apart, through three buffer stages. Synthesis would merge the copies,
+    // so they are kept.
+    (* keep *) always_ff @(posedge clk) begin
+      model_first_product <= model_first_preadd;
+      mask_first_product <= mask_first_preadd;
+    end
 
     for (genvar product = 0; product < PRODUCTS; product++) begin : g_product
       assign model_sums[40*product+:40] = model_sum[2*product+part];

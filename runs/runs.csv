@@ -1,12 +1,17 @@
-run,commit,stage,outline_um,lanes,cells,cell_area_um2,utilisation_pct,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,record
-place-working-outline,d7be439,place,1600x1066,8,34619,528484,59.0,0.001,0.000,,,,runs/place-outline.rst
-place-52pct-outline,dcdbc96,place,1668x1112,8,34571,527791,51.7,0.222,0.000,,,,runs/place-outline.rst
-grt-committed-placement,dcdbc96,grt,1668x1112,8,,,,,,,3189,,runs/backend.rst
-grt-first-trial,uncommitted,grt,1668x1112,8,,,,,,,3440,,runs/backend.rst
-grt-trial-regions,uncommitted,grt,1668x1112,8,38119,592516,,-3.090,-97.560,-0.650,53,,runs/backend.rst
-grt-trial-last,uncommitted,grt,1668x1112,8,38100,593265,55.0,-0.403,-3.500,0.091,22,,runs/backend.rst
-route-1-grt,f0d92ca,grt,1668x1112,8,,,,-0.116,-0.328,-0.037,0,,runs/route-signoff.rst
-route-1-signoff,f0d92ca,signoff,1668x1112,8,38132,592387,,-1.981,-23.680,-0.116,0,0,runs/route-signoff.rst
-route-2-signoff,uncommitted,signoff,1668x1112,8,38505,598522,61.3,-2.029,-17.740,0.020,0,0,runs/route-signoff.rst
-route-3-grt,4900f40,grt,1668x1112,8,,,,0.098,0.000,-0.010,0,,runs/route-signoff.rst
-route-3-signoff,4900f40,signoff,1668x1112,8,38619,600307,61.4,-1.347,-8.581,0.042,0,0,runs/route-signoff.rst
+run,commit,stage,outline_um,lanes,cells,cell_area_um2,utilisation_pct,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,hold_cells,hold_area_um2,record
+place-working-outline,d7be439,place,1600x1066,8,34619,528484,59.0,0.001,0.000,,,,,,runs/place-outline.rst
+place-52pct-outline,dcdbc96,place,1668x1112,8,34571,527791,51.7,0.222,0.000,,,,,,runs/place-outline.rst
+grt-committed-placement,dcdbc96,grt,1668x1112,8,,,,,,,3189,,,,runs/backend.rst
+grt-first-trial,uncommitted,grt,1668x1112,8,,,,,,,3440,,,,runs/backend.rst
+grt-trial-regions,uncommitted,grt,1668x1112,8,38119,592516,,-3.090,-97.560,-0.650,53,,,,runs/backend.rst
+grt-trial-last,uncommitted,grt,1668x1112,8,38100,593265,55.0,-0.403,-3.500,0.091,22,,,,runs/backend.rst
+route-1-grt,f0d92ca,grt,1668x1112,8,,,,-0.116,-0.328,-0.037,0,,,,runs/route-signoff.rst
+route-1-signoff,f0d92ca,signoff,1668x1112,8,38132,592387,,-1.981,-23.680,-0.116,0,0,,,runs/route-signoff.rst
+route-2-signoff,uncommitted,signoff,1668x1112,8,38505,598522,61.3,-2.029,-17.740,0.020,0,0,,,runs/route-signoff.rst
+route-3-grt,4900f40,grt,1668x1112,8,,,,0.098,0.000,-0.010,0,,,,runs/route-signoff.rst
+route-3-signoff,4900f40,signoff,1668x1112,8,38619,600307,61.4,-1.347,-8.581,0.042,0,0,,,runs/route-signoff.rst
+route-4-grt,uncommitted,grt,1668x1112,8,,,,0.094,0.000,-0.055,0,,1359,22216,runs/macro-columns.rst
+route-4-signoff,uncommitted,signoff,1668x1112,8,,595860,,0.203,0.000,0.081,0,33310,1558,25465,runs/macro-columns.rst
+route-6-signoff,uncommitted,signoff,1668x1112,8,,,,-2.470,-7.087,0.027,0,0,,,runs/macro-columns.rst
+route-7-grt,this commit,grt,1668x1112,8,,,,-0.007,-0.007,0.001,0,,1129,18436,runs/macro-columns.rst
+route-7-signoff,this commit,signoff,1668x1112,8,38176,595720,61.0,0.161,0.000,0.081,0,0,1283,20951,runs/macro-columns.rst

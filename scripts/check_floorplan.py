@@ -11,14 +11,14 @@ import odb
 
 # Targets of the specification and its plan
 MACRO_TABLE = {
-    "u_mask1": ("MX", (20, 20)),
-    "u_mask0": ("R0", (20, 250)),
-    "u_bank0": ("MX", (20, 335)),
-    "u_bank1": ("MX", (460, 335)),
-    "u_bank2": ("R0", (20, 973)),
-    "u_bank3": ("R0", (460, 973)),
+    "u_mask1": ("R90", (20, 20)),
+    "u_mask0": ("MXR90", (198, 20)),
+    "u_bank0": ("MX", (282.36, 20)),
+    "u_bank1": ("MX", (722.4, 20)),
+    "u_bank2": ("R0", (130, 973)),
+    "u_bank3": ("R0", (570, 973)),
     "u_coef0": ("R0", (1231, 482)),
-    "u_coef1": ("MX", (1231, 20)),
+    "u_coef1": ("MXR90", (1529.22, 20)),
 }
 PIN_SIDES = [
     ("notch", ["s_axis_*"]),

@@ -7,6 +7,7 @@ import sys
 import klayout.db as db
 
 VIA_LAYERS = {"Via1": 19, "Via2": 29, "Via3": 49, "Via4": 66}
+BOUNDARY_LAYER, BOUNDARY_DATATYPE = 189, 4
 
 
 def main():
@@ -17,6 +18,8 @@ def main():
     parser.add_argument("--map", required=True, help="the platform's layer map")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--gds", nargs="+", required=True, help="layouts of the cells and macros")
+    parser.add_argument("--notch", nargs=4, type=float, required=True, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="the notch, in um, which the boundary leaves out")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -52,6 +55,16 @@ def main():
     result = db.Layout()
     result.dbu = layout.dbu
     result.create_cell(args.top).copy_tree(top)
+
+    # The DEF reader draws the die's bounding box as the boundary. It becomes
+    # the L, so that the notch holds no shape of the block on any layer.
+    boundary = result.find_layer(BOUNDARY_LAYER, BOUNDARY_DATATYPE)
+    if boundary is None or result.top_cell().shapes(boundary).is_empty():
+        sys.exit(f"{args.def_file}: no boundary on {BOUNDARY_LAYER}/{BOUNDARY_DATATYPE}")
+    shapes = result.top_cell().shapes(boundary)
+    outline = db.Region(shapes) - db.Region(db.DBox(*args.notch).to_itype(result.dbu))
+    shapes.clear()
+    shapes.insert(outline)
 
     errors = []
     for cell in result.each_cell():

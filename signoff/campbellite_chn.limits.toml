@@ -75,3 +75,10 @@ max = 256
 figure = "output_interval_lanes"
 value = "bench_cycles_per_output * bench_lanes"
 max = 128
+
+# outline fixed at RTL freeze: L of 1668 x 1112 um bounding box (1.5:1),
+# sized so that the synthesised cells with scan flops fill 52% of the core
+# that macros and halos leave free
+[[goal]]
+figure = "die_area_um2"
+max = 1854816

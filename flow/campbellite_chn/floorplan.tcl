@@ -21,14 +21,16 @@ set_routing_layers -signal [join $signal_layers -]
 # notch keep-out
 # Rows end at the notch, a hard placement blockage keeps cells out, and an
 # obstruction on every metal and via layer keeps the router and grid out.
-# A row whose top rail would reach into the notch is cut back as well.
+# A row whose top rail would reach into the notch is cut back as well, and
+# one site short of it, since the cells' wells reach 0.24 um past their
+# outline.
 lassign $notch notch_x0 notch_y0 notch_x1 notch_y1
 foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box yMax] + $rail_width * $dbu / 2 <= $notch_y0 * $dbu || [$box xMax] <= $notch_x0 * $dbu} continue
     set site_master [$row getSite]
     lassign [$row getOrigin] row_x row_y
-    set count [expr {int(($notch_x0 * $dbu - $row_x) / [$site_master getWidth])}]
+    set count [expr {int(($notch_x0 * $dbu - $row_x) / [$site_master getWidth]) - 1}]
     set name [$row getName]
     set orient [$row getOrient]
     set spacing [$row getSpacing]
@@ -60,7 +62,16 @@ foreach inst [block_macros] {
         error "macro $name matches [expr {[llength $matches] / 3}] entries of the macro table"
     }
     lassign $matches wrapper orientation location
-    place_macro -macro_name $name -location $location -orientation $orientation -exact
+    # place_macro checks a turned macro against the core with its unturned
+    # size, so the columns are placed through the database.
+    if {$orientation in {R90 R270 MXR90 MYR90}} {
+        lassign $location x y
+        $inst setOrient $orientation
+        $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $inst setPlacementStatus FIRM
+    } else {
+        place_macro -macro_name $name -location $location -orientation $orientation -exact
+    }
     lappend placed $wrapper
 }
 foreach {wrapper orientation location} $macro_places {
@@ -125,19 +136,29 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width -pitch $top_strap_pitch -offset $top_strap_offset
+add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width -pitch $top_strap_pitch -offset $top_strap_offset -starts_with POWER
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # SRAM grids
-# The SRAMs' supply pins run upright on Metal4 over part of the height
-# (VDD! near the signal pins, VDDARRAY! away from them, VSS! throughout),
-# and the mirrored macros have them the other way up. Each macro gets its
-# own Metal5 straps, laid over each of its supply zones as placed.
+# The SRAMs' supply pins are Metal4 stripes across the macro's short side
+# (VDD! near the signal pins, VDDARRAY! away from them, VSS! throughout, and
+# four VDD! stripes in the middle that cross the whole macro). A macro in a
+# row gets its own Metal5 straps over each supply zone as placed, tied down
+# to Metal4 and up to TopMetal1. The mirrored macros have the zones the other
+# way up.
+# A column keeps Metal5 free for the signals that cross it. The core's
+# TopMetal1 straps are tied straight down to its stripes, and the column is
+# placed so that a VDD strap lies over its VDDARRAY! zone and a VSS strap
+# beside it. VDD! is then fed through the four stripes that cross it.
 foreach inst [block_macros] {
     set name [$inst getName]
-    set macro_y0 [expr {[[$inst getBBox] yMin] / double($dbu)}]
     set pattern "^[string map {. \\.} $name]\$"
     define_pdn_grid -macro -name $name -instances $pattern -halo 0 -voltage_domains CORE
+    if {[$inst getOrient] in {R90 R270 MXR90 MYR90}} {
+        add_pdn_connect -grid $name -layers {Metal4 TopMetal1}
+        continue
+    }
+    set macro_y0 [expr {[[$inst getBBox] yMin] / double($dbu)}]
     foreach zone {VDD! VDDARRAY!} {
         set low inf
         set high -inf

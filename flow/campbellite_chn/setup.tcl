@@ -31,19 +31,22 @@ set core_margin 10
 set notch {1000.8 611.6 1668 1112}
 
 # macros, by the name of their wrapper instance
-# Every SRAM row lies on an edge of the core or back to back with another
-# row, with its pins facing the logic, so no channel between rows is closed
-# at both ends. The coefficient macros face each other in the east part of
-# the bottom leg, next to the register port.
+# The model banks lie on the south edge and on the north edge of the west
+# leg, with their pins facing the band between them. The masking macros are
+# turned into columns on the west edge, facing each other across their
+# gather channel. Metal5 crosses a column, where it runs along a row, so no
+# logic behind a column is cut off. The coefficient macros take the notch
+# edge and the east edge. Each column's place puts a core VDD strap over its
+# VDDARRAY! zone (see the floorplan's SRAM grids).
 set macro_places {
-    u_mask1 MX {20 20}
-    u_mask0 R0 {20 250}
-    u_bank0 MX {20 335}
-    u_bank1 MX {460 335}
-    u_bank2 R0 {20 973}
-    u_bank3 R0 {460 973}
+    u_mask1 R90 {20 20}
+    u_mask0 MXR90 {198 20}
+    u_bank0 MX {282.36 20}
+    u_bank1 MX {722.4 20}
+    u_bank2 R0 {130 973}
+    u_bank3 R0 {570 973}
     u_coef0 R0 {1231 482}
-    u_coef1 MX {1231 20}
+    u_coef1 MXR90 {1529.22 20}
 }
 set macro_halo 10
 
@@ -60,14 +63,15 @@ set notch_leg {1000.8 10 1658 611.6}
 set notch_leg_utilization_max 0.65
 
 # pins, by edge: ports, layer, and the span along the edge in um
-# The stream input sits on the notch's inner north-facing edge.
+# The stream input sits on the notch's inner north-facing edge. The south
+# pins lie between the first-half banks and the east column.
 set pin_groups {
     notch {s_axis_tdata[*] s_axis_tvalid s_axis_tready} Metal2 {1012 1212}
-    west {m_axis_tdata[*] m_axis_tdest[*] m_axis_tvalid m_axis_tready} Metal3 {560 760}
-    south {scan_en scan_mode scan_in[*] scan_out[*]} Metal2 {830 880}
-    south {clk rst_n} Metal2 {890 898}
-    south {cfg_clk cfg_rst_n} Metal2 {906 914}
-    south {reg_req reg_we reg_addr[*] reg_wdata[*] reg_ack reg_rdata[*]} Metal2 {925 1212}
+    west {m_axis_tdata[*] m_axis_tdest[*] m_axis_tvalid m_axis_tready} Metal3 {840 960}
+    south {scan_en scan_mode scan_in[*] scan_out[*]} Metal2 {1150 1200}
+    south {clk rst_n} Metal2 {1210 1218}
+    south {cfg_clk cfg_rst_n} Metal2 {1226 1234}
+    south {reg_req reg_we reg_addr[*] reg_wdata[*] reg_ack reg_rdata[*]} Metal2 {1245 1505}
 }
 set pin_length 1.0
 
@@ -111,21 +115,27 @@ set clock_layer Metal4
 set setup_margin 0.05
 set hold_margin 0.1
 
+# Hold repair at every stage leaves paths within 0.3 ns of their setup limit
+# alone, the margin that repair at global route keeps for extraction.
+set hold_setup_guard 0.3
+
 # repair at global route and in the ECO
 # The first routed run read the masking accumulator's long nets 30 to 50%
 # heavier after detailed routing and extraction than at global route, and
-# sign-off's slow corner adds the extraction rules' 11% on top. Repair at
-# global route therefore keeps 0.3 ns of setup margin and 20% on slew and
-# capacitance.
+# sign-off's slow corner adds 12% of capacitance on top. Repair at global
+# route therefore keeps 0.3 ns of setup margin. With 20% on slew and
+# capacitance, the column floorplan still ended with 8 pins over the slew
+# limit and 9 over the capacitance limit at sign-off, on nets that cross
+# the masking columns, so the margin is 35%.
 set route_setup_margin 0.3
-set electrical_margin 20
+set electrical_margin 35
 
 # global route
 # Metal2 and Metal3 carry most pin access and are reserved more heavily than
 # the layers above, which moves long wires up and keeps the detailed router
-# out of crowded tiles. At these values global route still ends without
-# overflow, at 57% usage on Metal2 and 53% on Metal3.
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# out of crowded tiles. At these values global route of the column
+# floorplan ends without overflow, at 59% usage on Metal2 and 50% on Metal3.
+set layer_adjustments {Metal2 0.65 Metal3 0.45 Metal4 0.15 Metal5 0.1}
 
 set overflow_limit 0
 set diode_cell sg13g2_antennanp

@@ -14,14 +14,14 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair
-repair_timing -setup -setup_margin $setup_margin -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_guard -verbose
 detailed_placement
 
 # Legalising the hold buffers moves cells in the crowded channels, so setup
 # is repaired once more on the legal placement.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -verbose
+repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin -verbose
 detailed_placement
 optimize_mirroring
 check_placement -verbose

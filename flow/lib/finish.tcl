@@ -30,17 +30,20 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical_only $results/6_final.v
 
 # timing on extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $results/6_final.spef
-# The SPEF is read again after the SDC, whose port loads would otherwise
-# be timed wrongly.
+# Each corner gets its own SPEF, extracted as sign-off extracts it, and each
+# is read again after the SDC, whose port loads would otherwise be timed
+# wrongly.
+source $::env(FLOW_LIB)/extract.tcl
+use_kit_via_resistances
 foreach corner [dict keys $corners] {
-    read_spef -corner $corner $results/6_final.spef
+    extract_corner $corner $results/6_final_$corner.spef
+}
+foreach corner [dict keys $corners] {
+    read_spef -corner $corner $results/6_final_$corner.spef
 }
 read_constraints_after_estimate
 foreach corner [dict keys $corners] {
-    read_spef -corner $corner $results/6_final.spef
+    read_spef -corner $corner $results/6_final_$corner.spef
 }
 set timing_corners [dict keys $corners]
 set timing_dir $stage_reports

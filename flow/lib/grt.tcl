@@ -62,9 +62,9 @@ report_tns
 # Only the nets that repair and legalisation touch are routed again.
 global_route -start_incremental
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
-repair_timing -setup -setup_margin $route_setup_margin -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
-repair_timing -setup -setup_margin $route_setup_margin -verbose
+repair_timing -setup -skip_buffer_removal -setup_margin $route_setup_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_guard -verbose
+repair_timing -setup -skip_buffer_removal -setup_margin $route_setup_margin -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_reports/congestion_repair.rpt
 

@@ -15,10 +15,48 @@ foreach port {scan_en scan_mode} {
     insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$net getName]] -buffer_name ${port}_buffer
 }
 
+# turned macros
+# The global placer centres a turned macro with its unturned size, which
+# takes the pins of a 64x64 column 360 um off. While it runs, each signal pin
+# of a turned macro is stood in for by a fixed cell pin at the same place, a
+# tie cell for an output and a diode for an input, neither of which times.
+set block [ord::get_db_block]
+set driver_master [[ord::get_db] findMaster sg13g2_tielo]
+set load_master [[ord::get_db] findMaster sg13g2_antennanp]
+set stand_ins {}
+foreach inst [block_macros] {
+    if {[$inst getOrient] ni {R90 R270 MXR90 MYR90}} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set name stand_in_[llength $stand_ins]
+        if {[$iterm isOutputSignal]} {
+            set stand_in [odb::dbInst_create $block $driver_master $name]
+            set pin [$stand_in findITerm L_LO]
+        } else {
+            set stand_in [odb::dbInst_create $block $load_master $name]
+            set pin [$stand_in findITerm A]
+        }
+        set box [$iterm getBBox]
+        $iterm disconnect
+        $pin connect $net
+        $stand_in setLocation [$box xMin] [$box yMin]
+        $stand_in setPlacementStatus FIRM
+        lappend stand_ins [list $stand_in $pin $iterm $net]
+    }
+}
+
 # global placement
 # The chains are stitched after it, so the timing-driven placer sees only
 # functional paths and does not pull the flops along scan order.
 global_placement -density $place_density -pad_left $place_padding -pad_right $place_padding -timing_driven
+
+foreach entry $stand_ins {
+    lassign $entry stand_in pin iterm net
+    $pin disconnect
+    odb::dbInst_destroy $stand_in
+    $iterm connect $net
+}
 
 # The placer gives a gated clock net little weight, and a clock gate can end
 # up behind an SRAM row from every register that it drives. Each gate goes to
@@ -41,6 +79,78 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 source $::env(FLOW_LIB)/scan_stitch.tcl
+
+# nets across a column
+# Only Metal5 crosses a turned macro, and its supply vias leave 43% of the
+# tracks there, so the detailed router takes crossing nets round them. A
+# crossing net of a masking multiplier came out at 414 fF behind an
+# sg13g2_xnor2_1, with 5.3 ns of slew. The loads across a column from their
+# driver therefore get a strong buffer of their own, beside the column on
+# the driver's side. Timing repair at later stages estimates no detour and
+# would take these buffers out again, so it removes no buffers at all. Wide
+# nets are left to the buffer trees of repair.
+set columns {}
+foreach inst [block_macros] {
+    if {[$inst getOrient] in {R90 R270 MXR90 MYR90}} {
+        set box [$inst getBBox]
+        lappend columns [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+    }
+}
+proc pin_point {iterm} {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        set box [$iterm getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    return [[$iterm getInst] getLocation]
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set crossing_master [[ord::get_db] findMaster sg13g2_buf_8]
+set crossing_gap [expr {round(($macro_halo + 2) * $dbu)}]
+set crossings 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] < 2 || [llength $iterms] > 32} continue
+    set driver ""
+    foreach iterm $iterms {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq ""} continue
+    lassign [pin_point $driver] driver_x driver_y
+    foreach column $columns {
+        lassign $column left right bottom top
+        if {$driver_y > $top} continue
+        set far {}
+        set y_sum 0
+        foreach iterm $iterms {
+            if {$iterm eq $driver} continue
+            lassign [pin_point $iterm] x y
+            if {$y > $top} continue
+            if {($driver_x <= $left && $x >= $right) || ($driver_x >= $right && $x <= $left)} {
+                lappend far $iterm
+                incr y_sum $y
+            }
+        }
+        if {![llength $far]} continue
+        set buffer [odb::dbInst_create $block $crossing_master crossing_$crossings]
+        set branch [odb::dbNet_create $block crossing_net_$crossings]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $branch
+        foreach iterm $far {
+            $iterm disconnect
+            $iterm connect $branch
+        }
+        set x [expr {$driver_x <= $left ? $left - $crossing_gap - [$crossing_master getWidth] : $right + $crossing_gap}]
+        set y [expr {min(max($y_sum / [llength $far], $bottom), $top)}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr crossings
+        break
+    }
+}
+puts "nets across a column given a buffer: $crossings"
 
 # electrical repair and legalisation
 # Case analysis holds the test inputs constant, and repair_design leaves

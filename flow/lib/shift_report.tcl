@@ -6,7 +6,7 @@ read_corner_views
 set ::clock_tree_built 1
 read_constraints $sdc_shift
 foreach corner [dict keys $corners] {
-    read_spef -corner $corner $results/6_final.spef
+    read_spef -corner $corner $results/6_final_$corner.spef
 }
 
 set summary [open $reports/6_final/shift_timing.txt w]

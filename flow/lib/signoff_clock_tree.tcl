@@ -6,7 +6,7 @@ set output $::env(CLOCK_TREE_REPORT)
 file delete $output
 read_db $results/6_final.odb
 read_corner $corner
-set parasitics [read_parasitics]
+set parasitics [read_parasitics $corner]
 read_mode_constraints func
 
 # Every driver with a load must be annotated. The tree builder's dummy

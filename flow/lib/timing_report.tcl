@@ -84,3 +84,27 @@ report_worst_slack -max -digits 3 > $timing_dir/timing_summary.txt
 report_wns -digits 3 >> $timing_dir/timing_summary.txt
 report_tns -digits 3 >> $timing_dir/timing_summary.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_dir/timing_summary.txt
+
+# hold cells
+# Hold repair names its cells hold<N>. Each is listed with the worst setup
+# slack through it, and those within the hold repair's setup guard are
+# counted, since a hold cell there costs setup.
+set hold_cells [get_cells -quiet hold*]
+set hold_area 0.0
+set guarded 0
+set channel [open $timing_dir/hold_cells.txt w]
+foreach cell $hold_cells {
+    set name [get_full_name $cell]
+    set master [[[ord::get_db_block] findInst $name] getMaster]
+    set hold_area [expr {$hold_area + [$master getWidth] * [$master getHeight] / 1e6}]
+    set slack [get_property [get_pins $name/X] slack_max]
+    if {$slack < $hold_setup_guard} {
+        incr guarded
+    }
+    puts $channel [format "%-16s %-22s %8.3f" $name [$master getName] $slack]
+}
+close $channel
+set channel [open $timing_dir/hold_summary.txt w]
+puts $channel [format "hold cells: %d, area %.1f um2, %d with setup slack under %.2f ns" \
+    [llength $hold_cells] $hold_area $guarded $hold_setup_guard]
+close $channel

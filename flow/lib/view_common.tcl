@@ -8,6 +8,23 @@ file mkdir $views
 # the cells and SRAMs at 1.2 V and 25 C.
 set view_corners [dict merge $corners {typ {typ_1p20V_25C typ_1p20V_25C}}]
 
+# The corner that a view file is for, from its name (campbellite_chn_slow_1p08V_125C.lib)
+proc view_corner {file} {
+    global design view_corners
+    set stem [file rootname [file tail $file]]
+    dict for {corner corner_views} $view_corners {
+        if {$stem eq "${design}_[lindex $corner_views 0]"} {
+            return $corner
+        }
+    }
+    error "$file names none of the corners [dict keys $view_corners]"
+}
+
+proc spef_file {corner} {
+    global views design view_corners
+    return $views/${design}_[lindex [dict get $view_corners $corner] 0].spef
+}
+
 # One corner alone in the session, named as in the view_corners table
 proc read_corner {corner} {
     global platform_dir sram_dir macro_masters view_corners
@@ -22,21 +39,19 @@ proc read_corner {corner} {
     }
 }
 
-# PARASITICS names the extracted SPEF. Before detailed routing it can be
-# the word estimate, and the wires are then estimated from global routing
-# or, where the database holds none, from placement. Every report then says so.
-proc read_parasitics {{corners {}}} {
+# PARASITICS is extracted, and each corner then reads its own SPEF. Before
+# detailed routing it can be the word estimate, and the wires are then
+# estimated from global routing or, where the database holds none, from
+# placement. Every report then says so.
+proc read_parasitics {corners} {
     global platform_dir
-    set source $::env(PARASITICS)
-    if {$source ne "estimate"} {
-        if {![file exists $source]} {
-            error "no parasitics at $source"
-        }
-        if {![llength $corners]} {
-            read_spef $source
-        }
+    if {$::env(PARASITICS) ne "estimate"} {
         foreach corner $corners {
-            read_spef -corner $corner $source
+            set spef [spef_file $corner]
+            if {![file exists $spef]} {
+                error "no parasitics at $spef"
+            }
+            read_spef -corner $corner $spef
         }
         return "extracted"
     }

@@ -208,11 +208,34 @@ foreach layer [$tech getLayers] {
     }
 }
 
-# The L itself on the OVERLAP layer, so that the chip can place into the notch
-append obstructions "    LAYER OVERLAP ;\n"
-foreach rect $outline {
-    append obstructions "      [rect_text $rect]\n"
+# The L itself as one polygon on the OVERLAP layer, so that the chip can
+# place into the notch. The die's corner at the notch gives way to the
+# notch's other three corners.
+set corner_index {{0 1} {2 1} {2 3} {0 3}}
+set shared -1
+foreach k {0 1 2 3} {
+    lassign [lindex $corner_index $k] xi yi
+    if {[lindex $die $xi] == [lindex $notch_rect $xi] && [lindex $die $yi] == [lindex $notch_rect $yi]} {
+        set shared $k
+    }
 }
+if {$shared < 0} {
+    error "the notch $notch lies at no corner of the die"
+}
+set points {}
+foreach k {0 1 2 3} {
+    set rect $die
+    set steps {0}
+    if {$k == $shared} {
+        set rect $notch_rect
+        set steps {1 2 3}
+    }
+    foreach step $steps {
+        lassign [lindex $corner_index [expr {($k - $step) % 4}]] xi yi
+        lappend points [um [lindex $rect $xi]] [um [lindex $rect $yi]]
+    }
+}
+append obstructions "    LAYER OVERLAP ;\n      POLYGON [join $points] ;\n"
 
 set channel [open $views/$design.lef w]
 puts $channel "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;\n"

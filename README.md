@@ -10,18 +10,21 @@ gating, placed four times by the chip.
 ![Routed layout](doc/images/routed.png)
 
 The picture shows the routed block on its 1668 x 1112 um outline. The
-north-east notch is kept empty for the down-converter, the SRAM rows lie on
-the core's edges or back to back, and the TopMetal1 supply straps run north
+north-east notch is kept empty for the down-converter. The model banks lie
+on the south edge and on the north edge of the west leg, the two masking
+macros stand as columns on the west edge, and the coefficient macros sit
+under the notch and on the east edge. The TopMetal1 supply straps run north
 to south.
 
-The block is not signed off. The RTL is frozen, and the block has been taken
-from RTL to a routed, streamed GDS and through the whole sign-off run, which
-ends `SIGNOFF OPEN`. DRC, LVS, antennas, the power grid, IR drop, power,
-equivalence and the bench on the final netlist pass. Setup at the slow
-corner misses by 1.347 ns on 15 endpoints, and slew misses on 22 data pins
-and 14 clock pins, all from one accumulator that placement splits across
-two SRAM rows (run record First routed block and full sign-off). Each miss stands in
-`signoff/pending`.
+The block is not signed off. The RTL is frozen, apart from one change with
+a reason from a report (a copy of the first-tap select register for each
+accumulator), and the block goes from RTL to a routed, streamed GDS and
+through the whole sign-off run, which ends `SIGNOFF OPEN` with one open
+check. Setup, hold, clock pins, DRC, LVS, antennas, the power grid, IR drop,
+power, equivalence and the bench on the final netlist pass. Two SRAM input
+pins are up to 30 ps over their 0.595 ns slew limit, and our own clock-tree
+bar is missed (0.800 ns of `clk` spread at slow against 0.5). Both stand in
+`signoff/pending` with their figures and causes (run record Macro columns).
 
 ## Targets and results
 
@@ -30,21 +33,23 @@ two SRAM rows (run record First routed block and full sign-off). Each miss stand
 | Throughput | one input per 256/LANES cycles, one channel sample per 128/LANES | LANES = 8: 32 and 16 cycles | bench run `workload`, `make throughput` |
 | Bit-exact against the model | every channel sample | all twelve bench runs, on RTL and on the final netlist | sign-off checks `bench` and `gatesim` |
 | Coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 100% of lines, 99.7% of branches; 29 of 30 and 20 of 20 | sign-off checks `coverage` and `mutants` |
-| Size | about 32,000 cells | 32,496 cells after synthesis, 26,373 logic cells and 38,619 placed in the final block | `make synth`, sign-off check `size` |
-| Compute clock | 7.518 ns at slow, 1.08 V, 125 C, 5% OCV | worst setup slack -1.347 ns (15 endpoints), +1.461 ns at typical | sign-off check `slack`, route-3 |
-| Hold | every corner | +0.042 ns at fast | sign-off check `slack`, route-3 |
-| Clock pins | 150 ps of slew at typical; port registers within 500 ps of the mean | 224 ps on 14 pins; 0.26 ns | sign-off check `clocks`, route-3 |
-| Clock spread | our bar: 0.5 ns on `clk`, 0.3 ns on `cfg_clk` | 1.645 ns and 0.015 ns at slow | `make clock-tree`, route-3 |
-| Starting utilisation | 52% of the area macros and halos leave free | 51.6%, and 61.4% in the final block | `make utilization` |
-| Outline | L, bounding box 1.5:1, notch 40% x 45% | 1668 x 1112 um, notch 667.2 x 500.4 um | `flow/campbellite_chn/setup.tcl` |
-| Routing | no overflow at global route, clean detailed route | 0 overflow at 30.2% usage; 0 router violations | `make grt`, sign-off check `routing` |
+| Size | about 32,000 cells | 32,446 cells after synthesis, 38,176 placed in the final block without fill | `make synth`, sign-off check `size` |
+| Compute clock | 7.518 ns at slow, 1.08 V, 125 C, 5% OCV | worst setup slack +0.161 ns | sign-off check `slack`, route-7 |
+| Hold | every corner | +0.081 ns | sign-off check `slack`, route-7 |
+| Clock pins | 150 ps of slew at typical; port registers within 500 ps of the mean | met | sign-off check `clocks`, route-7 |
+| Slew, capacitance, fanout | the Liberty limits | 2 SRAM input pins over the slew limit, worst 0.625 ns against 0.595 ns | sign-off check `electrical`, route-7 |
+| Clock spread | our bar: 0.5 ns on `clk`, 0.3 ns on `cfg_clk` | 0.800 ns and 0.011 ns at slow | `make clock-tree`, route-7 |
+| Starting utilisation | 52% of the area macros and halos leave free | 51.7%, and 61.0% in the final block | `make utilization` |
+| Outline | L, bounding box 1.5:1, notch 40% x 45% | 1668 x 1112 um, notch 667.2 x 500.4 um | `flow/campbellite_chn/setup.tcl`, sign-off check `goals` |
+| Routing | no overflow at global route, clean detailed route | 0 overflow at 29.4% usage; 0 router violations | `make grt`, sign-off check `routing` |
 | DRC and LVS | clean | clean | sign-off checks `drc` and `lvs` |
-| Power and IR drop | drop within 3% on each rail | 41.3 mW on the workload at typical; 2.15 mV (0.18%) | sign-off checks `power` and `ir` |
+| Power and IR drop | drop within 3% on each rail | 40.4 mW on the workload at typical; 1.55 mV (0.13%) on VDD, 1.33 mV on VSS | sign-off checks `power` and `ir` |
+| Hand-off views | each Liberty view within 20 ps of the flat block | worst 4.3 ps | `make check-views`, route-7 |
 
-The figures of the routed block come from run route-3 (commit `4900f40`,
-the flow of this README's commit) and `signoff run` on it. The runs behind
-them are recorded in `runs/`, with short excerpts of the last sign-off in
-`runs/excerpts/`.
+The figures of the routed block come from run route-7, made by `make
+signoff` with the flow of this README's commit, and recorded in
+`runs/signoff.csv`. The runs behind them are recorded in `runs/`, with short
+excerpts of the last sign-off in `runs/excerpts/`.
 
 ## Layout of the repository
 
@@ -83,16 +88,20 @@ reset (each also run once on a damaged input, where it must fail). It ends with 
 Stages of the flow are `make synth`, `floorplan`, `place`, `cts`, `grt`,
 `route`, `eco` and `finish`. Each saves its database in
 `build/flow/campbellite_chn/` and reruns only when the content of its inputs
-changes. `THREADS` pins the thread count (default 8). The ECO stage repairs
-timing on the extracted routed block and routes it again. `make views`
-writes the hand-off views (GDS, LEF, Liberty at each corner in its own
-session, netlist, SPEF and SDC).
+changes. `THREADS` pins the thread count (default 8). The ECO stage extracts
+the routed block as sign-off does, repairs timing and electrical limits and
+routes it again, in up to three rounds. `make views`
+writes the hand-off views (GDS, LEF, netlist, SDC, and SPEF and Liberty at
+each corner, every Liberty view in its own session on its own corner's
+SPEF). `make check-views` holds them to the block's settings and each
+Liberty view to the flat block's own timing in OpenSTA, within 20 ps, and
+`make integration-figures` prints the figures of the integration notes.
 
 `make signoff` rebuilds everything, runs `signoff run
 signoff/campbellite_chn.toml` whole, and then the project's own checks, and
-writes `build/signoff/summary.txt`. In route-3, on 8 threads, the flow took
-32 minutes from the floorplan to GDS and the sign-off run 15, most of it the
-DRC.
+writes `build/signoff/summary.txt`. In route-7, on 8 threads, the flow took
+about 75 minutes from the floorplan to GDS, 40 of them in the three ECO
+rounds, and the sign-off run 15, most of it the DRC.
 
 ## Checks of our own
 
