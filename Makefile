@@ -62,19 +62,19 @@ $(OUT)/2_floorplan.inputs: $(OUT)/1_synth.v FORCE
 $(OUT)/3_place.inputs: $(OUT)/2_floorplan.odb FORCE
 	@$(STAMP) $@ $< $(COMMON) $(SDC) $(FLOW_LIB)/place.tcl $(FLOW_LIB)/scan_stitch.tcl $(FLOW_LIB)/timing_report.tcl
 
-TIMING_REPORTS := $(FLOW_LIB)/timing_report.tcl $(FLOW_LIB)/clock_report.tcl
+TIMING_REPORTS := $(FLOW_LIB)/timing_report.tcl $(FLOW_LIB)/clock_report.tcl $(FLOW_LIB)/stage_reports.tcl
 
 $(OUT)/4_cts.inputs: $(OUT)/3_place.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) $(SDC) $(FLOW_LIB)/cts.tcl $(FLOW_LIB)/cts_repair.tcl $(BLOCK_DIR)/clock.tcl $(TIMING_REPORTS)
+	@$(STAMP) $@ $< $(COMMON) $(SDC) $(FLOW_LIB)/cts.tcl $(FLOW_LIB)/cts_repair.tcl $(BLOCK_DIR)/clock.tcl $(FLOW_LIB)/clock_nets.tcl $(TIMING_REPORTS)
 
 $(OUT)/5_1_grt.inputs: $(OUT)/4_cts.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) $(SDC) $(FLOW_LIB)/grt.tcl $(TIMING_REPORTS)
+	@$(STAMP) $@ $< $(COMMON) $(SDC) $(FLOW_LIB)/grt.tcl $(FLOW_LIB)/grt_balance.tcl $(FLOW_LIB)/grt_repair.tcl $(FLOW_LIB)/clock_nets.tcl $(TIMING_REPORTS)
 
 $(OUT)/5_2_route.inputs: $(OUT)/5_1_grt.odb FORCE
 	@$(STAMP) $@ $< $(COMMON) $(SDC) $(FLOW_LIB)/route.tcl
 
 $(OUT)/5_3_eco.inputs: $(OUT)/5_2_route.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) $(SDC) $(FLOW_LIB)/extract.tcl $(FLOW_LIB)/eco.tcl
+	@$(STAMP) $@ $< $(COMMON) $(SDC) $(FLOW_LIB)/extract.tcl $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/clock_nets.tcl
 
 $(OUT)/6_final.inputs: $(OUT)/5_3_eco.odb FORCE
 	@$(STAMP) $@ $< $(COMMON) $(SDC) constraints/$(DESIGN).shift.sdc $(FLOW_LIB)/extract.tcl $(FLOW_LIB)/finish.tcl $(FLOW_LIB)/shift_report.tcl $(TIMING_REPORTS)
@@ -98,12 +98,14 @@ $(OUT)/4_cts.odb: $(OUT)/4_cts.inputs
 	$(OPENROAD) -log $(LOGS)/4_1_cts.log $(FLOW_LIB)/cts.tcl
 	$(OPENROAD) -log $(LOGS)/4_2_cts.log $(FLOW_LIB)/cts_repair.tcl
 
-# Global route runs in the GUI, offscreen, for its congestion map.
+# Global route runs in two sessions (flow/lib/grt.tcl), the first in the
+# GUI, offscreen, for its congestion map.
 GUI := mkdir -p $(OUT)/runtime && chmod 700 $(OUT)/runtime && QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(OUT)/runtime
 
 $(OUT)/5_1_grt.odb: $(OUT)/5_1_grt.inputs
 	@mkdir -p $(REPORTS) $(LOGS)
-	$(GUI) $(OPENROAD) -gui -log $(LOGS)/5_1_grt.log $(FLOW_LIB)/grt.tcl
+	$(GUI) GRT_SESSION=balance $(OPENROAD) -gui -log $(LOGS)/5_1_grt.log $(FLOW_LIB)/grt.tcl
+	GRT_SESSION=repair $(OPENROAD) -log $(LOGS)/5_1_grt_repair.log $(FLOW_LIB)/grt.tcl
 
 $(OUT)/5_2_route.odb: $(OUT)/5_2_route.inputs
 	@mkdir -p $(REPORTS) $(LOGS)

@@ -3,18 +3,18 @@ campbellite_chn,bench_cycles,30511
 campbellite_chn,bench_cycles_per_input,32
 campbellite_chn,bench_cycles_per_output,16
 campbellite_chn,bench_lanes,8
-campbellite_chn,cell_area_um2,595724
+campbellite_chn,cell_area_um2,595279
 campbellite_chn,core_area_um2,1.7939e+06
 campbellite_chn,die_area_um2,1.85482e+06
-campbellite_chn,excepted_endpoints,1892
+campbellite_chn,excepted_endpoints,1882
 campbellite_chn,exceptions,20
-campbellite_chn,hold_slack_ns,0.080605
+campbellite_chn,hold_slack_ns,0.035041
 campbellite_chn,input_interval_lanes,256
 campbellite_chn,max_delays_ns,67.518
 campbellite_chn,output_interval_lanes,128
 campbellite_chn,period_ns,7.518
-campbellite_chn,power_mw,40.4266
-campbellite_chn,setup_slack_ns,0.161164
+campbellite_chn,power_mw,40.0747
+campbellite_chn,setup_slack_ns,0.14111
 campbellite_chn,synth_cells,32446
-campbellite_chn,timed_endpoints,17926
-campbellite_chn,wire_length_um,1.8753e+06
+campbellite_chn,timed_endpoints,17921
+campbellite_chn,wire_length_um,1.86562e+06

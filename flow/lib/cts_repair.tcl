@@ -29,13 +29,6 @@ check_placement -verbose
 # reports
 estimate_parasitics -placement
 read_constraints_after_estimate
-set timing_corners [dict keys $corners]
-set timing_dir $reports/4_cts
-file mkdir $timing_dir
-source $::env(FLOW_LIB)/clock_report.tcl
-source $::env(FLOW_LIB)/timing_report.tcl
-utl::redirectFileBegin $timing_dir/cells.txt
-report_design_area
-report_cell_usage -verbose
-utl::redirectFileEnd
+set stage_reports $reports/4_cts
+source $::env(FLOW_LIB)/stage_reports.tcl
 write_db $results/4_cts.odb

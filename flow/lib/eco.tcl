@@ -65,61 +65,60 @@ foreach net [$block getNets] {
 }
 puts "clock buffers upsized for slew: $upsized"
 
-# Legalisation can leave a tree buffer across a masking column from all its
-# sinks, and its net then went round the column: route-6 had 13 clock pins
-# at 323 ps of slew at typical behind such nets. The sinks across a column
-# from their driver get a buffer of their own, placed among them.
-set columns {}
-foreach inst [block_macros] {
-    if {[$inst getOrient] in {R90 R270 MXR90 MYR90}} {
-        set box [$inst getBBox]
-        lappend columns [list [$box xMin] [$box xMax] [$box yMax]]
-    }
-}
-set split 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        }
-    }
-    if {$driver eq ""} continue
-    lassign [[$driver getInst] getLocation] driver_x driver_y
-    foreach column $columns {
-        lassign $column left right top
-        if {$driver_y > $top} continue
-        set far {}
-        set x_sum 0
-        set y_sum 0
-        foreach iterm [$net getITerms] {
-            if {$iterm eq $driver} continue
-            lassign [[$iterm getInst] getLocation] x y
-            if {$y > $top} continue
-            if {($driver_x < $left && $x > $right) || ($driver_x > $right && $x < $left)} {
-                lappend far $iterm
-                incr x_sum $x
-                incr y_sum $y
-            }
-        }
-        if {![llength $far]} continue
-        set buffer [odb::dbInst_create $block $strong_buffer clkbuf_eco_column_$split]
-        set branch [odb::dbNet_create $block clknet_eco_column_$split]
-        $branch setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $branch
-        foreach iterm $far {
-            $iterm disconnect
-            $iterm connect $branch
-        }
-        $buffer setLocation [expr {$x_sum / [llength $far]}] [expr {$y_sum / [llength $far]}]
-        $buffer setPlacementStatus PLACED
-        incr split
-        break
-    }
-}
+# Legalisation after the tree stage can still leave a tree buffer across a
+# masking column from its sinks (flow/lib/clock_nets.tcl).
+source $::env(FLOW_LIB)/clock_nets.tcl
+set split [split_clock_nets_at_columns clkbuf_eco_column sg13g2_buf_16]
 puts "clock nets split at a column: $split"
+
+# SRAM inputs
+# The SRAMs limit the slew at their inputs to 0.595 ns at slow, where the
+# cells allow 2.5. Route-7 ended with 2 SRAM pins over it after three
+# rounds: repair judges the nets that it makes with no wire (EST-0027), so
+# a buffer that it put 330 um from an SRAM drove it at 0.606 ns, and a net
+# that crosses a column reached 0.625 ns. Each SRAM input whose extracted
+# slew is over half its limit at slow gets a buffer of its own beside the
+# pin, which leaves the SRAM only a few microns of wire. Every such pin had
+# over 4 ns of setup slack on route-7.
+set sram_slew_threshold 0.3
+set sram_buffer_master sg13g2_buf_4
+set sram_buffered 0
+proc buffer_sram_inputs {} {
+    global sram_slew_threshold sram_buffer_master sram_buffered
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $sram_buffer_master]
+    set added 0
+    foreach inst [block_macros] {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            set driver ""
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                }
+            }
+            if {$driver eq "" || [string match sg13g2_tie* [[$driver getMaster] getName]]} continue
+            if {[string match sram_in_* [$driver getName]]} continue
+            set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+            if {$slew <= $sram_slew_threshold} continue
+            lassign [beside_macro_pin $iterm [$master getWidth] [$master getHeight]] x y
+            set buffer [odb::dbInst_create $block $master sram_in_$sram_buffered]
+            set output [odb::dbNet_create $block sram_in_net_$sram_buffered]
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $output
+            $iterm disconnect
+            $iterm connect $output
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            incr sram_buffered
+            incr added
+        }
+    }
+    return $added
+}
 
 # Repair with margins. Sign-off extracts the slow corner with larger
 # resistance and capacitance than the estimates that new nets get, so slew
@@ -145,9 +144,21 @@ proc finish_round {stage_reports} {
 # mend only the touched nets, after it had rejected some of its wires as
 # non-orthogonal. Extraction also drops the router's patches from the wires
 # that it reads, so no wire that was extracted is kept.
+# Clock spread
+# Global route balances the clk tree on routed parasitics
+# (flow/lib/clock_nets.tcl); each round reports the spread of its registers'
+# arrivals on its own extraction, with both corners loaded, as a figure
+# only. Route-8 read 0.503 ns here after its last round, where our
+# clock-tree script read 0.452 ns on sign-off's extraction.
+proc clock_spread {} {
+    lassign [balance_clock_subtrees clk eco_balance 1e9 sg13g2_buf_2 0.13 300 8] moved chained worst target low high
+    expr {$high - $low}
+}
+
 proc eco_round {stage_reports} {
     global layer_adjustments
     remove_fillers
+    puts "SRAM inputs buffered: [buffer_sram_inputs]"
     repair
     detailed_placement
     check_placement -verbose
@@ -191,7 +202,7 @@ proc electrical_violations {file} {
 # pin is over its slew, capacitance or fanout limit, a further round
 # follows, at most two.
 set summary [open $stage_reports/eco_summary.txt w]
-puts $summary [format "%-7s %10s %10s %10s %10s %10s" round setup_wns hold_wns slew cap fanout]
+puts $summary [format "%-7s %10s %10s %10s %10s %10s %10s" round setup_wns hold_wns slew cap fanout spread_ns]
 set max_rounds 3
 for {set round 1} {1} {incr round} {
     set violations [eco_round $stage_reports]
@@ -204,11 +215,14 @@ for {set round 1} {1} {incr round} {
     write_db $results/5_3_eco.odb
     extract 5_3_eco_round$round
     set counts [electrical_violations $stage_reports/electrical_round$round.txt]
-    puts $summary [format "%-7d %10.3f %10.3f %10d %10d %10d" $round [sta::worst_slack -max] [sta::worst_slack -min] {*}$counts]
+    set spread [clock_spread]
+    puts $summary [format "%-7d %10.3f %10.3f %10d %10d %10d %10.3f" $round [sta::worst_slack -max] [sta::worst_slack -min] {*}$counts $spread]
     if {[tcl::mathop::+ {*}$counts] == 0 || $round == $max_rounds} break
 }
 
 puts $summary "rounds: $round"
+puts $summary "SRAM inputs buffered: $sram_buffered"
+puts $summary "clock nets split at a column: $split"
 puts $summary "router DRC violations: $violations"
 puts $summary "antenna violations: $antennas"
 close $summary

@@ -45,11 +45,4 @@ read_constraints_after_estimate
 foreach corner [dict keys $corners] {
     read_spef -corner $corner $results/6_final_$corner.spef
 }
-set timing_corners [dict keys $corners]
-set timing_dir $stage_reports
-source $::env(FLOW_LIB)/clock_report.tcl
-source $::env(FLOW_LIB)/timing_report.tcl
-utl::redirectFileBegin $stage_reports/cells.txt
-report_design_area
-report_cell_usage -verbose
-utl::redirectFileEnd
+source $::env(FLOW_LIB)/stage_reports.tcl

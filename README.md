@@ -16,15 +16,13 @@ macros stand as columns on the west edge, and the coefficient macros sit
 under the notch and on the east edge. The TopMetal1 supply straps run north
 to south.
 
-The block is not signed off. The RTL is frozen, apart from one change with
-a reason from a report (a copy of the first-tap select register for each
-accumulator), and the block goes from RTL to a routed, streamed GDS and
-through the whole sign-off run, which ends `SIGNOFF OPEN` with one open
-check. Setup, hold, clock pins, DRC, LVS, antennas, the power grid, IR drop,
-power, equivalence and the bench on the final netlist pass. Two SRAM input
-pins are up to 30 ps over their 0.595 ns slew limit, and our own clock-tree
-bar is missed (0.800 ns of `clk` spread at slow against 0.5). Both stand in
-`signoff/pending` with their figures and causes (run record Macro columns).
+The RTL is frozen, apart from one change with a reason from a report (a
+copy of the first-tap select register for each accumulator). The block goes
+from RTL to a routed, streamed GDS and through the whole sign-off run.
+Route-8, the flow of this commit, ends `SIGNOFF PASS` for `campbellite_chn`
+with `signoff/pending` empty, and our own checks pass: scan shift through
+all eight chains, four-state after reset, clock spread, utilisation and
+throughput (run record Closure of the column floorplan).
 
 ## Targets and results
 
@@ -34,11 +32,11 @@ bar is missed (0.800 ns of `clk` spread at slow against 0.5). Both stand in
 | Bit-exact against the model | every channel sample | all twelve bench runs, on RTL and on the final netlist | sign-off checks `bench` and `gatesim` |
 | Coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 100% of lines, 99.7% of branches; 29 of 30 and 20 of 20 | sign-off checks `coverage` and `mutants` |
 | Size | about 32,000 cells | 32,446 cells after synthesis, 38,176 placed in the final block without fill | `make synth`, sign-off check `size` |
-| Compute clock | 7.518 ns at slow, 1.08 V, 125 C, 5% OCV | worst setup slack +0.161 ns | sign-off check `slack`, route-7 |
-| Hold | every corner | +0.081 ns | sign-off check `slack`, route-7 |
-| Clock pins | 150 ps of slew at typical; port registers within 500 ps of the mean | met | sign-off check `clocks`, route-7 |
-| Slew, capacitance, fanout | the Liberty limits | 2 SRAM input pins over the slew limit, worst 0.625 ns against 0.595 ns | sign-off check `electrical`, route-7 |
-| Clock spread | our bar: 0.5 ns on `clk`, 0.3 ns on `cfg_clk` | 0.800 ns and 0.011 ns at slow | `make clock-tree`, route-7 |
+| Compute clock | 7.518 ns at slow, 1.08 V, 125 C, 5% OCV | worst setup slack +0.141 ns | sign-off check `slack`, route-8 |
+| Hold | every corner | +0.035 ns | sign-off check `slack`, route-8 |
+| Clock pins | 150 ps of slew at typical; port registers within 500 ps of the mean | met | sign-off check `clocks`, route-8 |
+| Slew, capacitance, fanout | the Liberty limits | met; worst SRAM input 0.353 ns against 0.595 ns at slow | sign-off check `electrical`, route-8 |
+| Clock spread | our bar: 0.5 ns on `clk`, 0.3 ns on `cfg_clk` | 0.452 ns and 0.008 ns at slow | `make clock-tree`, route-8 |
 | Starting utilisation | 52% of the area macros and halos leave free | 51.7%, and 61.0% in the final block | `make utilization` |
 | Outline | L, bounding box 1.5:1, notch 40% x 45% | 1668 x 1112 um, notch 667.2 x 500.4 um | `flow/campbellite_chn/setup.tcl`, sign-off check `goals` |
 | Routing | no overflow at global route, clean detailed route | 0 overflow at 29.4% usage; 0 router violations | `make grt`, sign-off check `routing` |
