@@ -216,7 +216,7 @@ column grids from placed positions and the global-route map.
        select registers.
      - Setup of the accumulate group at every stage, and the bench,
        gate-level, equivalence and mutant runs on the changed RTL.
-     - closed: accumulate group +1.155 ns in the flow, sign-off ``slack`` passes (route-7)
+     - closed: accumulate group +1.225 ns in the flow, sign-off ``slack`` passes (route-9)
    * - R17
      - The plan allowed 0.06 ns of clock derate. With 2.2 to 2.8 ns of
        insertion delay and the SRAM clock pins on a branch of their own,
@@ -225,7 +225,7 @@ column grids from placed positions and the global-route map.
      - The budgets allow 0.26 ns between an SRAM and a register and
        0.15 ns inside one tree. The banked read keeps 0.57 ns.
      - Sign-off check ``slack`` on the routed block.
-     - closed: sign-off ``slack`` passes, banked read +0.515 ns in the flow (route-7)
+     - closed: sign-off ``slack`` passes, banked read +0.458 ns in the flow (route-9)
    * - R18
      - ``m_axis_tready`` reaches the output FIFO's free count
        (``out_free``) through the pop logic, and the scheduler reads that
@@ -235,7 +235,7 @@ column grids from placed positions and the global-route map.
      - None in the RTL, which is frozen. The path is timed as a port path
        with its 3.8 ns input budget and repaired with the 0.3 ns margin.
      - Sign-off check ``slack``, path group ``port_in``.
-     - closed: +0.161 ns at sign-off, the worst path (route-7)
+     - closed: +0.141 ns at sign-off, the worst path (route-9)
    * - R19
      - The write-back's output mux drove the output FIFO words and the bank
        logic 700 um apart, 211 fF, 1.235 ns with 1.32 ns of slew.
@@ -243,7 +243,7 @@ column grids from placed positions and the global-route map.
      - Repair at global route and in the ECO with 20% slew and
        capacitance margin.
      - Sign-off checks ``slack`` and ``electrical``.
-     - closed: no capacitance miss at sign-off (route-7)
+     - closed: no capacitance miss at sign-off (route-9)
    * - R20
      - The plan said that Metal5 crosses a column along its whole length.
        The supply via stacks block it near the straps, and 806 of 1,868
@@ -251,7 +251,7 @@ column grids from placed positions and the global-route map.
      - Low
      - The plan gives the free tracks, and the crossing nets fit them.
      - Global route without overflow.
-     - closed: 0 overflow at 29.4% (route-7)
+     - closed: 0 overflow at 29.4% (route-9)
    * - R21
      - With ``u_mask0`` at x = 194.36 um, the centres of its pins fell
        0.09 um inside the global router's first tile over the macro, where
@@ -261,16 +261,20 @@ column grids from placed positions and the global-route map.
      - ``u_mask0`` moves to x = 198 um, which keeps a VDD strap over its
        ``VDDARRAY!`` zone.
      - Global route without overflow.
-     - closed: 0 overflow (route-4 to route-7)
+     - closed: 0 overflow (route-4 to route-9)
    * - R22
      - The tree builder's own balancing left the gated groups from 0.22 ns
        before to 0.27 ns after the ungated registers, and the registers'
        arrivals spread over 0.557 ns at slow, against the plan's 0.5 ns.
      - Medium
      - Each clock gate is brought to the ungated mean by a buffer chain or
-       an earlier tree net, from measured arrivals.
+       an earlier tree net, from measured arrivals. The tree is legalised
+       before nets across a column are split, and global route balances
+       its subtrees again on routed parasitics (run record Closure of the
+       column floorplan).
      - ``make clock-tree`` at every corner.
-     - open: 0.800 ns at slow after the ECO (route-7)
+     - closed: 0.452 ns at slow, 0.342 ns at typical (route-9); 0.800 ns
+       on route-7
 
 Three results of the budget review are not faults but bind the design. The
 accumulate loop closes only with a parallel-prefix adder, so

@@ -9,9 +9,9 @@ register port for the host. Its behaviour at the ports and registers is
 specified in the Campbellite-CHN interface, and its construction in the
 Campbellite-CHN plan.
 
-Figures are marked with the run that made them. Route-7 is the routed block
-of the macro-column floorplan and its sign-off run (the run record Macro
-columns). ``make integration-figures`` prints every figure of these notes
+Figures are marked with the run that made them. Route-9 is ``make
+signoff`` from a clean clone of commit ``974d732``, the signed-off block of
+release 1.0 (the run record Closure of the column floorplan). ``make integration-figures`` prints every figure of these notes
 from a build folder (``BUILD``, by default ``build/flow``) and its sign-off
 folder (``SIGNOFF_OUT``, by default ``build/signoff``).
 
@@ -57,7 +57,7 @@ Keep-out
 On the outer edges the block's rows stop 10 um inside the outline, so the
 chip's cells may be placed up to the outline. Along the two notch edges the
 rows run up to the edge itself, and the wells of the last cells can reach
-past it: nothing in the notch (route-7). The down-converter's
+past it: nothing in the notch (route-9). The down-converter's
 own wells must keep the kit's NWell spacing between different nets (NW.b1,
 1.8 um) from the block's, so its cells stay at least 1.8 um plus that reach
 away from the notch edges. The chip's wires may run up to every edge on
@@ -84,30 +84,30 @@ that the chip can check the antenna ratio of the wire it adds.
      - Metal2
      - ``s_axis_tdata[31:0]``, ``s_axis_tvalid``, ``s_axis_tready``
        (34 pins)
-     - 34 pins on Metal2 from 1011.84 to 1210.08 um (route-7)
+     - 34 pins on Metal2 from 1011.84 to 1210.08 um (route-9)
    * - West
      - Metal3
      - ``m_axis_tdata[31:0]``, ``m_axis_tdest[2:0]``, ``m_axis_tvalid``,
        ``m_axis_tready`` (37 pins)
-     - 37 pins on Metal3 from 840.00 to 947.94 um (route-7)
+     - 37 pins on Metal3 from 840.00 to 947.94 um (route-9)
    * - South
      - Metal2
      - ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
        (18 pins)
-     - 18 pins on Metal2 from 1150.08 to 1184.16 um (route-7)
+     - 18 pins on Metal2 from 1150.08 to 1184.16 um (route-9)
    * - South
      - Metal2
      - ``clk``, ``rst_n``
-     - 2 pins on Metal2 from 1210.08 to 1218.24 um (route-7)
+     - 2 pins on Metal2 from 1210.08 to 1218.24 um (route-9)
    * - South
      - Metal2
      - ``cfg_clk``, ``cfg_rst_n``
-     - 2 pins on Metal2 from 1225.92 to 1234.08 um (route-7)
+     - 2 pins on Metal2 from 1225.92 to 1234.08 um (route-9)
    * - South
      - Metal2
      - ``reg_req``, ``reg_we``, ``reg_addr[15:0]``, ``reg_wdata[31:0]``,
        ``reg_ack``, ``reg_rdata[31:0]`` (83 pins)
-     - 83 pins on Metal2 from 1245.12 to 1490.88 um (route-7)
+     - 83 pins on Metal2 from 1245.12 to 1490.88 um (route-9)
    * - Whole L
      - TopMetal1
      - ``VDD``, ``VSS``
@@ -118,7 +118,7 @@ Power
 
 ``VDD`` and ``VSS`` are vertical TopMetal1 straps, 2.2 um wide at a pitch
 of 75.6 um per rail, which are both the block's grid and its supply pins.
-Route-3 has 22 straps of each rail. Their number follows from the outline
+Route-9 has 22 straps of each rail. Their number follows from the outline
 and the pitch alone. The chip's grid on TopMetal2 runs across them and
 connects with TopVia2. Inside the block the cell rails on Metal1 connect
 straight up to the straps, and each SRAM has its own Metal5 straps.
@@ -137,13 +137,13 @@ power of the sustained workload, and the chip's grid may use the rest of the
      - ``VDD``
      - ``VSS``
    * - Block's own drop
-     - 1.55 mV (0.13%) at 1.2 V, 34.5 mV left to the chip's grid of 36 mV (route-7)
-     - 1.33 mV (0.11%) at 1.2 V, 34.7 mV left to the chip's grid of 36 mV (route-7)
+     - 1.35 mV (0.11%) at 1.2 V, 34.6 mV left to the chip's grid of 36 mV (route-9)
+     - 1.66 mV (0.14%) at 1.2 V, 34.3 mV left to the chip's grid of 36 mV (route-9)
    * - Left to the chip's grid
      - 36 mV less the block's drop, printed with it
      - 36 mV less the block's drop, printed with it
 
-Power on the sustained workload at the typical corner is 40.4 mW (route-7) per copy and 161.7 mW (route-7) for the four copies. The chip's grid must carry four times one
+Power on the sustained workload at the typical corner is 40.1 mW (route-9) per copy and 160.3 mW (route-9) for the four copies. The chip's grid must carry four times one
 copy's current, and the copies share its drop where their feeds overlap.
 
 Clocks and resets
@@ -184,21 +184,20 @@ on the extracted parasitics of each corner.
      - Typical
      - Fast
    * - ``clk``
-     - mean 2.593 ns, 2.329 to 3.130 ns over 4075 sinks, spread 0.800 ns (route-7)
-     - mean 1.592 ns, 1.425 to 1.963 ns over 4075 sinks, spread 0.539 ns (route-7)
-     - mean 1.033 ns, 0.922 to 1.312 ns over 4075 sinks, spread 0.390 ns (route-7)
+     - mean 2.538 ns, 2.313 to 2.764 ns over 4075 sinks, spread 0.452 ns (route-9)
+     - mean 1.558 ns, 1.417 to 1.759 ns over 4075 sinks, spread 0.342 ns (route-9)
+     - mean 1.010 ns, 0.915 to 1.179 ns over 4075 sinks, spread 0.264 ns (route-9)
    * - ``cfg_clk``
-     - mean 0.550 ns, 0.546 to 0.556 ns over 90 sinks, spread 0.011 ns (route-7)
-     - mean 0.339 ns, 0.335 to 0.344 ns over 90 sinks, spread 0.008 ns (route-7)
-     - mean 0.218 ns, 0.214 to 0.222 ns over 90 sinks, spread 0.008 ns (route-7)
+     - mean 0.554 ns, 0.550 to 0.559 ns over 90 sinks, spread 0.008 ns (route-9)
+     - mean 0.341 ns, 0.337 to 0.345 ns over 90 sinks, spread 0.008 ns (route-9)
+     - mean 0.219 ns, 0.215 to 0.223 ns over 90 sinks, spread 0.008 ns (route-9)
 
 The Liberty views give the same insertion delay as ``min_clock_tree_path``
 and ``max_clock_tree_path`` arcs on ``clk`` and ``cfg_clk``, without the
 derates (keys ``view.CORNER.insertion.CLOCK``). The chip's clock tree should
 balance the block to its mean arrival, because the port budgets below count
-from it. Note that the spread of ``clk`` is above our own bar of 0.5 ns in
-route-7 (0.800 ns at slow), from the ECO's buffers on clock nets that cross
-a masking column, and it is listed in ``signoff/pending``.
+from it. The spread of ``clk`` is within our own bar of 0.5 ns at every
+corner in route-9 (0.452 ns at slow).
 
 ``rst_n`` must stay low for at least four ``clk`` cycles with ``clk``
 running, and ``cfg_rst_n`` for at least four ``cfg_clk`` cycles with
@@ -242,8 +241,8 @@ The chip must read the views as follows:
 
 ``make check-views`` times the final netlist flat in OpenSTA with each
 corner's SPEF and holds every setup, hold and clock-to-output of the views
-to it within 20 ps. In route-7 the worst difference was 4.3 ps at slow,
-4.1 ps at typical and 3.6 ps at fast, over 680 figures at each corner.
+to it within 20 ps. In route-9 the worst difference was 4.1 ps at slow,
+4.1 ps at typical and 3.9 ps at fast, over 680 figures at each corner.
 
 The block was closed against the port budgets below. A budget is the part
 of the period that the chip may use outside the block, counted from the
@@ -303,8 +302,8 @@ at the block's ``clk`` pin, together with the block's registers, has 2.8 ns
 from its clock edge to the pins, clock-to-output and wire included. The
 worst setup, hold and clock-to-output of each interface in the views are
 printed under the keys ``view.CORNER.INTERFACE.CHECK``, for the stream input
-at slow -0.495 ns at s_axis_tvalid to clk (route-7) and
-1.467 ns at s_axis_tvalid to clk (route-7), both against
+at slow -0.425 ns at s_axis_tvalid to clk (route-9) and
+1.425 ns at s_axis_tvalid to clk (route-9), both against
 the ``clk`` edge at the pin.
 
 The SDC that the block was signed off with is written to the views for
@@ -361,7 +360,7 @@ Chain  Clock        Flops
 7      ``cfg_clk``  90
 =====  ===========  ======
 
-The lengths come from ``make scan-sim`` on route-7, which shifted a walking
+The lengths come from ``make scan-sim`` on route-9, which shifted a walking
 one and a PRBS-15 pattern through every chain at 40 ns.
 
 .. list-table::
@@ -424,6 +423,6 @@ Views
 
 ``make check-views`` checks the LEF and GDS against the settings of the
 block and the Liberty views against each other and against the flat block.
-In route-7 every check passed. The rows stop one site short of the
+In route-9 every check passed. The rows stop one site short of the
 notch's west edge, so no well reaches into it, and the boundary layer 189/4
 is drawn as the L.

@@ -839,3 +839,35 @@ block, paths that the budgets do not list came closer. The stream-out ready
 input crosses the block to the output FIFO's free count, and the write-back
 mux drives the FIFO words and the bank logic 700 um apart (design review,
 rows R18 and R19). Their figures are in the run records.
+
+The budgets against the routed block
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The table sets each budget beside the worst path of its group in route-9,
+the routed and extracted block at the slow corner with the 5% derates
+(the flow's report ``reports/6_final/timing_GROUP_slow.txt``; run record
+Closure of the column floorplan).
+
+==============================  ==============  ====================
+Path                            Budget margin   Routed slack, route-9
+==============================  ==============  ====================
+Banked read                     0.57 ns         0.458 ns
+Accumulate, product path        1.62 ns         1.225 ns
+Multiply                        2.38 ns         0.547 ns
+==============================  ==============  ====================
+
+The banked read of route-9 runs from ``u_bank2`` to
+``u_gather.high_sample[24]``. The SRAM read takes 5.43 ns (5.45 ns budgeted
+with the derate), the two buffers and wire to the bank mux 0.59 ns
+(0.26 ns budgeted), the mux 0.29 ns (0.35 ns) and the register's setup
+0.35 ns (0.37 ns). The SRAM's clock arrives 0.17 ns after the gather
+register's, within the 0.26 ns allowed for the clock path. The wire to the
+mux is what the budget underrated: the bank's data reaches the mux through
+an ``sg13g2_buf_1`` and an ``sg13g2_buf_4`` that repair put on the way.
+
+The accumulate path's data takes 5.53 ns against 5.15 ns budgeted, from
+``g_acc[0].model_first_product`` to ``g_acc[0].u_model_acc.acc[37]``.
+The multiply group's worst path is not the one budgeted: it starts at the
+masking coefficient register ``u_preadd.mask_coef[1]`` and crosses a
+masking column through a ``crossing`` buffer to ``mask_sum[2][14]``, 6.25 ns
+of data where the budget counted 4.39 ns from the product register.

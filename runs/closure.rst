@@ -10,20 +10,30 @@ passed again in the runs below. This record takes the two open classes,
 each with the tool's lines, the cause, the fix and the figures before and
 after.
 
-Route-8 is the flow of this record's commit, built from the placement on
-in its own build folder with ``make finish`` and then checked with
-``make signoff``. Route-9 is ``make signoff`` from a clean clone of the
-same commit (section Clean checkout).
+Route-8 was built in its own build folder with ``make finish`` (every
+stage from the floorplan on) and checked with ``make signoff``, then with
+``signoff run --record``. Its flow is that of this record's commit before
+the last change to it, which moved the clock net procedures into
+``flow/lib/clock_nets.tcl`` and the stage reports into
+``flow/lib/stage_reports.tcl`` and split the global route script in three.
+Run again after that change on route-8's placement, the tree stage made the
+same choices (same split count, gate passes and SRAM branch nets), and
+global route wrote the same balance passes, 1,154 hold cells and
+-0.023 ns of setup slack. Route-9 is ``make signoff`` from a clean clone of
+the commit (section Clean checkout).
 
 Electrical: SRAM input slew
 ---------------------------
 
-What sign-off said on route-7 (``electrical``, slow corner, both modes):
+What sign-off said on route-7 (``timing/func/slow_1p08V_125C/max_slew.rpt``
+of its ``electrical`` check; the shift mode read the same):
 
 .. code-block:: text
 
-   u_engine.u_mask1.u_macro/A_REN       limit 0.595  slew 0.625
-   u_engine.u_bank0.u_macro/A_DIN[21]   limit 0.595  slew 0.606
+   Pin                                        Limit        Slew       Slack
+   ------------------------------------------------------------------------
+   u_engine.u_mask1.u_macro/A_REN          0.595200    0.625075   -0.029875 (VIOLATED)
+   u_engine.u_bank0.u_macro/A_DIN[21]      0.595200    0.605545   -0.010345 (VIOLATED)
 
 The ECO's own report after its third round showed the same pins and one
 more (``u_mask0`` ``A_DIN[29]``, 0.64 ns), so the ECO saw them and did not
@@ -34,8 +44,8 @@ mend them. Two causes, read from the nets in route-7's final database:
   ECO the nets are timed on the extracted SPEF, and a net that repair
   makes has no parasitics at all (``EST-0027 no estimated parasitics.
   Using wire load models``). A test on route-7's database showed it: a
-  ``buf_1`` put 800 um from ``u_mask1`` ``A_REN`` was timed at 0.065 ns,
-  and ``repair_design`` left it there. Calling ``estimate_parasitics
+  ``buf_1`` put 800 um from ``u_mask1`` ``A_REN`` left the pin's slew
+  timed at 0.065 ns, and ``repair_design`` left it there. Calling ``estimate_parasitics
   -placement`` before the SPEF is read stops the session with
   ``EST-0104 inconsistent parasitics state``.
 - ``A_REN`` was driven by ``crossing_124``, the ``sg13g2_buf_8`` that
@@ -144,7 +154,7 @@ Route-8's passes at global route (``reports/5_1_grt/clock_balance.txt``):
    * - route-7
      - 0.800 ns (2.329 to 3.130)
      - 0.539 ns
-     -
+     - 0.390 ns
    * - route-8
      - 0.452 ns (2.313 to 2.764)
      - 0.342 ns
@@ -153,9 +163,10 @@ Route-8's passes at global route (``reports/5_1_grt/clock_balance.txt``):
 The latest registers of route-8 are still in the channel
 (``u_preadd.mask_operand[49]``, behind ``clkbuf_column_14``), and the
 earliest is ``u_lanes.mask_sum[0][1]``. ``cfg_clk`` spreads over 0.008 ns.
-The ECO reports the spread of each round too (``eco_summary.txt``, column
-``spread_ns``), read there with both corners loaded: route-8's last round
-read 0.503 ns, where our clock-tree script read 0.452 ns on sign-off's
+The ECO now reports the spread of each round too (``eco_summary.txt``,
+column ``spread_ns``), read with both corners loaded. Read that way on
+route-8's last-round extraction, in a session of its own, the spread was
+0.503 ns, where our clock-tree script read 0.452 ns on sign-off's
 extraction.
 
 Other figures of route-8
@@ -182,16 +193,65 @@ place and orientation of one register (``u_writeback.yc[0][10]``). Three
 runs with ``optimize_mirroring`` on one thread split two and one, so the
 thread count does not decide it. A build of the same commit can therefore
 take either database from the tree stage on, and its later figures can
-move. Route-9 shows by how much.
+move. Route-9 took route-8's database (section Clean checkout); a build
+that takes the other one has not been run.
 
 Clean checkout
 --------------
 
-Route-9 is ``make signoff`` in a clean clone of this record's commit.
+Route-9 is ``make signoff`` in a clean clone of commit ``974d732`` (the
+flow, constraints and record of this closure), with its build folder a link
+to an empty folder, on 8 threads. The flow took 49.5 minutes from synthesis
+to GDS: synthesis 0.5, floorplan and placement 1.4, the tree 1.2, global
+route with the balance and repair 7.8, detailed route 9.4, the ECO's two
+rounds 27.8 and the final stage 1.5.
 
-(figures to follow from the run)
+Route-9 took the same database as route-8 at the tree stage
+(1,574,398.7 um after ``optimize_mirroring``), and from there on every
+stage repeated route-8: its routed and final databases are byte for byte
+route-8's, and its ECO rounds read the same figures.
+
+.. code-block:: text
+
+   round    setup_wns   hold_wns       slew        cap     fanout  spread_ns
+   1           -0.146      0.014          1          1          1      0.392
+   2            0.035      0.041          0          0          0      0.503
+
+``make signoff`` ran every item and took 68 minutes (4,105 s), and its
+summary (``build/signoff/summary.txt``) reads:
+
+.. code-block:: text
+
+   item            result  figure
+   flow            PASS    -
+   views           PASS    -
+   check-views     PASS    0 failures
+   signoff         PASS    SIGNOFF PASS campbellite_chn: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   clock-tree      PASS    cfg_clk spread 0.008 ns at slow (bar 0.3), clk spread 0.452 ns at slow (bar 0.5)
+   throughput      PASS    LANES 8, 32 cycles per input, 16 cycles per output, 4.16 Msample/s in at 133 MHz
+   utilization     PASS    0 failures, utilization after placement: 60.9%, at most 70%
+   scan-sim        PASS    1808 cycles at 40 ns, 35.0 s
+   four-state-sim  PASS    fault none, 775 clk cycles, 772 clk and 285 cfg_clk checks, 6 channel samples (6 with unknown data), 0 unknowns, 0 errors
+   make signoff: 9 passed, 0 open, 0 failed
+
+Its ``record`` check passed all 21 items against the figures that route-8
+had written to ``runs/signoff.csv``. The sign-off figures of route-9 are
+those of route-8: setup +0.141 ns at slow, hold +0.035 ns at fast (the
+worst of both modes), clock pins at most 94 ps of slew at typical, port
+registers within 218 ps of the mean, 38,143 placed cells without fill,
+595,279 um2 of cells, 1.866 m of wire, 40.1 mW at typical on the workload,
+and IR drop 1.35 mV on ``VDD`` and 1.66 mV on ``VSS``. The views check
+passed with each Liberty view within 4.1 ps of the flat block. The short
+excerpts in ``runs/excerpts/`` are route-9's, and the congestion map of its
+global route is ``runs/images/congestion_route9.png``.
+
+.. figure:: images/congestion_route9.png
+
+   Route-9's global route before repair: 0 overflow, 29.4% of the tracks.
 
 Not run or not closed
 ---------------------
 
-- (to follow)
+- ``optimize_mirroring`` can take either of two databases from the same
+  input (section Repeatability). Route-9 took route-8's. A build that takes
+  the other one has not been run through to sign-off.

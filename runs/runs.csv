@@ -13,5 +13,9 @@ route-3-signoff,4900f40,signoff,1668x1112,8,38619,600307,61.4,-1.347,-8.581,0.04
 route-4-grt,uncommitted,grt,1668x1112,8,,,,0.094,0.000,-0.055,0,,1359,22216,runs/macro-columns.rst
 route-4-signoff,uncommitted,signoff,1668x1112,8,,595860,,0.203,0.000,0.081,0,33310,1558,25465,runs/macro-columns.rst
 route-6-signoff,uncommitted,signoff,1668x1112,8,,,,-2.470,-7.087,0.027,0,0,,,runs/macro-columns.rst
-route-7-grt,this commit,grt,1668x1112,8,,,,-0.007,-0.007,0.001,0,,1129,18436,runs/macro-columns.rst
-route-7-signoff,this commit,signoff,1668x1112,8,38176,595720,61.0,0.161,0.000,0.081,0,0,1283,20951,runs/macro-columns.rst
+route-7-grt,e57548f,grt,1668x1112,8,,,,-0.007,-0.007,0.001,0,,1129,18436,runs/macro-columns.rst
+route-7-signoff,e57548f,signoff,1668x1112,8,38176,595720,61.0,0.161,0.000,0.081,0,0,1283,20951,runs/macro-columns.rst
+route-8-grt,uncommitted,grt,1668x1112,8,,,,-0.023,-0.023,,0,,1154,18844,runs/closure.rst
+route-8-signoff,uncommitted,signoff,1668x1112,8,38143,595279,60.9,0.141,0.000,0.035,0,0,1269,20722,runs/closure.rst
+route-9-grt,974d732,grt,1668x1112,8,,,,-0.023,-0.023,,0,,1154,18844,runs/closure.rst
+route-9-signoff,974d732,signoff,1668x1112,8,38143,595279,60.9,0.141,0.000,0.035,0,0,1269,20722,runs/closure.rst

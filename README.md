@@ -16,13 +16,14 @@ macros stand as columns on the west edge, and the coefficient macros sit
 under the notch and on the east edge. The TopMetal1 supply straps run north
 to south.
 
-The RTL is frozen, apart from one change with a reason from a report (a
-copy of the first-tap select register for each accumulator). The block goes
-from RTL to a routed, streamed GDS and through the whole sign-off run.
-Route-8, the flow of this commit, ends `SIGNOFF PASS` for `campbellite_chn`
-with `signoff/pending` empty, and our own checks pass: scan shift through
-all eight chains, four-state after reset, clock spread, utilisation and
-throughput (run record Closure of the column floorplan).
+Release 1.0 of the block is signed off. The RTL is frozen, apart from one
+change with a reason from a report (a copy of the first-tap select register
+for each accumulator). `make signoff` from a clean clone of commit
+`974d732` (run route-9) built the block from RTL to a routed, streamed GDS
+and its hand-off views, and `signoff run` ended `SIGNOFF PASS` for
+`campbellite_chn` with `signoff/pending` empty. Our own checks pass too:
+scan shift through all eight chains, four-state after reset, clock spread,
+utilisation and throughput. What stays open is listed under Release 1.0.
 
 ## Targets and results
 
@@ -31,23 +32,57 @@ throughput (run record Closure of the column floorplan).
 | Throughput | one input per 256/LANES cycles, one channel sample per 128/LANES | LANES = 8: 32 and 16 cycles | bench run `workload`, `make throughput` |
 | Bit-exact against the model | every channel sample | all twelve bench runs, on RTL and on the final netlist | sign-off checks `bench` and `gatesim` |
 | Coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 100% of lines, 99.7% of branches; 29 of 30 and 20 of 20 | sign-off checks `coverage` and `mutants` |
-| Size | about 32,000 cells | 32,446 cells after synthesis, 38,176 placed in the final block without fill | `make synth`, sign-off check `size` |
-| Compute clock | 7.518 ns at slow, 1.08 V, 125 C, 5% OCV | worst setup slack +0.141 ns | sign-off check `slack`, route-8 |
-| Hold | every corner | +0.035 ns | sign-off check `slack`, route-8 |
-| Clock pins | 150 ps of slew at typical; port registers within 500 ps of the mean | met | sign-off check `clocks`, route-8 |
-| Slew, capacitance, fanout | the Liberty limits | met; worst SRAM input 0.353 ns against 0.595 ns at slow | sign-off check `electrical`, route-8 |
-| Clock spread | our bar: 0.5 ns on `clk`, 0.3 ns on `cfg_clk` | 0.452 ns and 0.008 ns at slow | `make clock-tree`, route-8 |
-| Starting utilisation | 52% of the area macros and halos leave free | 51.7%, and 61.0% in the final block | `make utilization` |
+| Size | about 32,000 cells | 32,446 cells after synthesis, 38,143 placed in the final block without fill | `make synth`, sign-off check `size`, route-9 |
+| Compute clock | 7.518 ns at slow, 1.08 V, 125 C, 5% OCV | worst setup slack +0.141 ns | sign-off check `slack`, route-9 |
+| Hold | every corner, both modes | +0.035 ns, at fast | sign-off check `slack`, route-9 |
+| Clock pins | 150 ps of slew at typical; port registers within 500 ps of the mean | worst 94 ps; port registers within 218 ps | sign-off check `clocks`, route-9 |
+| Slew, capacitance, fanout | the Liberty limits | met; worst SRAM input 0.353 ns against 0.595 ns at slow | sign-off check `electrical`, route-9 |
+| Clock spread | our bar: 0.5 ns on `clk`, 0.3 ns on `cfg_clk` | 0.452 ns and 0.008 ns at slow | `make clock-tree`, route-9 |
+| Starting utilisation | 52% of the area macros and halos leave free | 51.7%, and 60.9% in the final block | `make utilization`, route-9 |
 | Outline | L, bounding box 1.5:1, notch 40% x 45% | 1668 x 1112 um, notch 667.2 x 500.4 um | `flow/campbellite_chn/setup.tcl`, sign-off check `goals` |
-| Routing | no overflow at global route, clean detailed route | 0 overflow at 29.4% usage; 0 router violations | `make grt`, sign-off check `routing` |
-| DRC and LVS | clean | clean | sign-off checks `drc` and `lvs` |
-| Power and IR drop | drop within 3% on each rail | 40.4 mW on the workload at typical; 1.55 mV (0.13%) on VDD, 1.33 mV on VSS | sign-off checks `power` and `ir` |
-| Hand-off views | each Liberty view within 20 ps of the flat block | worst 4.3 ps | `make check-views`, route-7 |
+| Routing | no overflow at global route, clean detailed route | 0 overflow at 29.4% usage; 0 router violations | `make grt`, sign-off check `routing`, route-9 |
+| DRC and LVS | clean | clean | sign-off checks `drc` and `lvs`, route-9 |
+| Power and IR drop | drop within 3% on each rail | 40.1 mW on the workload at typical; worst drop 1.66 mV (0.14%) | sign-off checks `power` and `ir`, route-9 |
+| Hand-off views | each Liberty view within 20 ps of the flat block | worst 4.1 ps | `make check-views`, route-9 |
 
-The figures of the routed block come from run route-7, made by `make
-signoff` with the flow of this README's commit, and recorded in
-`runs/signoff.csv`. The runs behind them are recorded in `runs/`, with short
-excerpts of the last sign-off in `runs/excerpts/`.
+Every figure of the routed block comes from route-9: `make signoff` in a
+clean clone of commit `974d732`, recorded in `runs/signoff.csv` and in the
+run record Closure of the column floorplan. The runs behind the design are
+recorded in `runs/`, with short excerpts of route-9's sign-off in
+`runs/excerpts/`. The picture above is route-9's final database, drawn by
+`flow/lib/picture.tcl` (`reports/6_final.png`).
+
+## Release 1.0
+
+Release 1.0 is the commit that carries this section. Its flow, constraints,
+RTL and sign-off record are those of `974d732`; the release commit adds
+only documents and run records, which no build step reads (run record
+Release 1.0).
+
+Signed off, on route-9 (`make signoff` from a clean clone of `974d732`):
+every check of `signoff run signoff/campbellite_chn.toml`, which ended
+`SIGNOFF PASS campbellite_chn: 30 passed`, and `signoff run --release` on
+the same build, which ended `SIGNOFF PASS campbellite_chn: 30 passed`. `make views` built the GDS,
+the L-shaped LEF, both netlists, the SDC of each mode, and SPEF and Liberty
+at the slow, typical and fast corners, and `make check-views` passed. Our
+own scripts passed: clock spread, utilisation, throughput, scan shift
+through all eight chains, and four-state after reset. The integration notes
+(`doc/integration.rst`) give route-9's figures.
+
+Open:
+
+- Repeatability. The tree stage's `optimize_mirroring` can end in either of
+  two databases from the same input, one register apart (1,574,398.7 or
+  1,574,398.5 um of wire, three runs each of six); it does not follow the
+  thread count. Route-9 took the same one as route-8 and repeated it byte
+  for byte to the final database. A build that takes the other one has not
+  been run to sign-off, and its figures can differ from those above.
+- Thin margins, all met: `clk` spread 0.452 ns against our 0.5 ns bar, hold
+  +0.035 ns at fast, setup +0.141 ns at slow (route-9).
+- Not checked by sign-off, by its own notes: layer density in the DRC,
+  glitch power, and the insides of the SRAMs, which are the kit's black
+  boxes. The release run left out the kit's extra DRC rules, which the
+  normal run on the same build ran and passed (run record Release 1.0).
 
 ## Layout of the repository
 
@@ -97,9 +132,9 @@ Liberty view to the flat block's own timing in OpenSTA, within 20 ps, and
 
 `make signoff` rebuilds everything, runs `signoff run
 signoff/campbellite_chn.toml` whole, and then the project's own checks, and
-writes `build/signoff/summary.txt`. In route-7, on 8 threads, the flow took
-about 75 minutes from the floorplan to GDS, 40 of them in the three ECO
-rounds, and the sign-off run 15, most of it the DRC.
+writes `build/signoff/summary.txt`. In route-9, on 8 threads, the flow took
+50 minutes from synthesis to GDS, 28 of them in the ECO's two rounds, and
+the whole `make signoff` (flow, views and every check) took 68 minutes.
 
 ## Checks of our own
 
