@@ -384,25 +384,32 @@ clusters take at most eight sinks and the trunk is buffered every 100 um.
 The tree is built with ``sg13g2_buf_2``, ``_4`` and ``_8``, and estimated on
 Metal4.
 
-Three steps follow the tree builder, in ``flow/campbellite_chn/clock.tcl``.
+Three steps follow the tree builder in the tree stage
+(``flow/campbellite_chn/clock.tcl``, with the procedures that it shares in
+``flow/lib/clock_nets.tcl``), and one more comes at global route.
 
 * The SRAM clock pins are taken off ``clk`` before the tree is built. Each
-  SRAM then gets a buffer at its pin, fed from the tree net whose arrival
-  plus the buffer comes closest to the mean register arrival. Left to the
-  tree builder, the SRAMs shared a tree with the clock gates and were
-  clocked up to 0.5 ns after the registers that take their read data.
-* A clock net with loads on both sides of an SRAM row gets a buffer in the
-  nearest gap of that row for its far loads, since no layer crosses a row
-  upright. A tree buffer that legalisation left behind a row moves back to
-  its loads.
-* The tree builder counts a clock gate as one sink of the register tree and
-  balances it with delay buffers that took the gated branches for shorter
-  than they are. Those buffers are removed. Each gate's registers are then
-  brought to the mean arrival of the ungated registers, measured after
-  placement: a gate that is early gets a chain of ``sg13g2_buf_2`` at its
-  clock pin, one for each 0.13 ns, and a late one is fed from an earlier
-  tree net within 300 um. The third of three passes starts with the largest
-  gate error at 0.15 ns (``make cts``, log ``4_1_cts.log``).
+  SRAM then gets a buffer just outside its halo, fed from the tree net whose
+  arrival plus the buffer comes closest to the mean arrival at the gather
+  registers, which take its read data. Left to the tree builder, the SRAMs
+  shared a tree with the clock gates and were clocked up to 0.5 ns after
+  those registers.
+* The tree is legalised, and a clock net with loads on both sides of a
+  masking column gets a buffer among its far loads. A net whose only load
+  across the column is already a buffer is left alone. The ECO repeats this
+  step for nets that later legalisation leaves across a column.
+* Each clock gate's registers are brought to the mean arrival of the
+  ungated registers, measured on placement estimates: a gate that is early
+  gets a chain of ``sg13g2_buf_2`` at its clock pin, one for each 0.13 ns,
+  and a late one is fed from an earlier tree net within 300 um, in three
+  passes (``make cts``, log ``4_1_cts.log``).
+* Global route measures the arrivals again on routed parasitics, where a
+  clock wire over a column is no longer a straight Metal4 wire. Walking each
+  tree from its root, a buffer whose registers are late on average by more
+  than 0.1 ns against the mean of all ``clk`` registers is fed from an
+  earlier net of the same tree within 300 um, and an early one gets a chain
+  of ``sg13g2_buf_2``, in up to three passes
+  (``reports/5_1_grt/clock_balance.txt``). No register changes clock gate.
 
 Our own bar for the spread of register arrivals is 0.5 ns on ``clk`` and
 0.3 ns on ``cfg_clk`` at every corner (``make clock-tree``). Sign-off holds
@@ -526,10 +533,11 @@ Macro                     Orientation            Lower-left (um)
 
 .. figure:: images/placed.png
 
-   The placed block of run route-6, written by ``make picture``. The
-   masking columns stand on the west edge, the model banks on the south
-   edge and the north edge of the west leg, and the coefficient macros
-   under the notch and on the east edge.
+   The placed block of run route-9, written by ``make picture``. The
+   placement databases of route-7, route-8 and route-9 are byte for byte
+   the same. The masking columns stand on the west edge, the
+   model banks on the south edge and the north edge of the west leg, and
+   the coefficient macros under the notch and on the east edge.
 
 The masking columns are 784.48 um high and end at y = 804.5 um, which leaves
 the west edge from there to the second-half banks for the stream-out pins.
@@ -797,6 +805,13 @@ and 0.17 ns. Each SRAM input therefore needs about one
 register. That is 404 inputs over the eight macros and about
 6600 um\ :sup:`2` of cells, which the hold repair adds. The 1.8 ns
 write-side figure above already includes one of them.
+
+The SRAMs also limit the slew at their inputs to 0.595 ns at slow, where
+the cells allow 2.5 ns. The ECO stage gives each SRAM input whose slew is
+over half that limit on its own extraction a ``sg13g2_buf_4`` beside the
+pin, so the SRAM sees only a few microns of wire (70 pins in route-9). On
+route-7, before this step, every SRAM input had over 4.4 ns of setup
+slack at slow.
 
 The accumulate loop is one cycle by architecture. Its longest path starts at
 a product register, goes through three 3:2 compressor levels (two XOR

@@ -253,5 +253,6 @@ Not run or not closed
 ---------------------
 
 - ``optimize_mirroring`` can take either of two databases from the same
-  input (section Repeatability). Route-9 took route-8's. A build that takes
-  the other one has not been run through to sign-off.
+  input (section Repeatability). Route-9 and route-10 (run record Release
+  1.0) took route-8's. A build that takes the other one has not been run
+  through to sign-off.

@@ -3,9 +3,9 @@ Release 1.0
 
 Release 1.0 is the commit that carries this record. Its RTL, constraints,
 flow and sign-off record (``runs/signoff.csv``) are those of commit
-``974d732``. The release commit changes only documents, run records and
-pictures, which no build step reads: ``README.md``, ``doc/plan.rst``,
-``doc/design_review.rst``, ``doc/integration.rst``, ``doc/images/routed.png``,
+``974d732``. Since then only documents, run records and pictures have
+changed, which no build step reads: ``README.md``, ``doc/plan.rst``,
+``doc/design_review.rst``, ``doc/integration.rst``, ``doc/images/routed.png``, ``doc/images/placed.png``,
 ``runs/closure.rst``, ``runs/release.rst``, ``runs/runs.csv``,
 ``runs/excerpts/`` and ``runs/images/congestion_route9.png``.
 
@@ -40,6 +40,24 @@ slow, typical and fast corners, each Liberty view in its own session on its
 own corner's SPEF. ``make check-views`` passed: each Liberty view lies
 within 4.1 ps of the flat block's own timing over 680 figures a corner,
 and the LEF and GDS agree with the block's settings.
+
+Clean checkout of the release documents: route-10
+-------------------------------------------------
+
+``make signoff`` ran again the same way in a clean clone of ``518a724``,
+the first commit with these records, whose build inputs are those of
+``974d732``. It took 3,576 s and ended:
+
+.. code-block:: text
+
+   signoff verdict: SIGNOFF PASS campbellite_chn: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   make signoff: 9 passed, 0 open, 0 failed
+
+Its tree stage took the same database as route-9. Its databases from
+global route on differ from route-9's in 96 bytes, at the same sizes, and
+its global route log, ECO rounds and all 98 sign-off figures are route-9's,
+apart from the time of one RTL simulation. Later commits change documents
+only.
 
 Release bars
 ------------

@@ -19,3 +19,4 @@ route-8-grt,uncommitted,grt,1668x1112,8,,,,-0.023,-0.023,,0,,1154,18844,runs/clo
 route-8-signoff,uncommitted,signoff,1668x1112,8,38143,595279,60.9,0.141,0.000,0.035,0,0,1269,20722,runs/closure.rst
 route-9-grt,974d732,grt,1668x1112,8,,,,-0.023,-0.023,,0,,1154,18844,runs/closure.rst
 route-9-signoff,974d732,signoff,1668x1112,8,38143,595279,60.9,0.141,0.000,0.035,0,0,1269,20722,runs/closure.rst
+route-10-signoff,518a724,signoff,1668x1112,8,38143,595279,60.9,0.141,0.000,0.035,0,0,1269,20722,runs/release.rst

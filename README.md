@@ -75,7 +75,9 @@ Open:
   two databases from the same input, one register apart (1,574,398.7 or
   1,574,398.5 um of wire, three runs each of six); it does not follow the
   thread count. Route-9 took the same one as route-8 and repeated it byte
-  for byte to the final database. A build that takes the other one has not
+  for byte to the final database; route-10, a clean clone of the first
+  commit with these records, took it too and repeated every sign-off
+  figure. A build that takes the other one has not
   been run to sign-off, and its figures can differ from those above.
 - Thin margins, all met: `clk` spread 0.452 ns against our 0.5 ns bar, hold
   +0.035 ns at fast, setup +0.141 ns at slow (route-9).
