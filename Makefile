@@ -5,8 +5,22 @@ LANES ?= 8
 THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
-RTL ?= $(sort $(wildcard rtl/*.sv))
-BUILD ?= build/flow
+
+# A functional ECO (ECO=NAME) builds on release 1.0's database from a
+# patched copy of the sources under build/eco/NAME (flow/eco.mk).
+ECO ?=
+BASE_BUILD := build/flow
+# RTL is exported to synthesis, so it is set here and never taken from
+# the environment, where a parent make may have left the patched list.
+ifeq ($(ECO),)
+RTL := $(sort $(wildcard rtl/*.sv))
+BUILD ?= $(BASE_BUILD)
+else
+ECO_ROOT := build/eco/$(ECO)
+ECO_SOURCE := $(ECO_ROOT)/source
+RTL := $(patsubst %,$(ECO_SOURCE)/%,$(sort $(wildcard rtl/*.sv)))
+BUILD ?= $(ECO_ROOT)/flow
+endif
 
 OUT := $(BUILD)/$(DESIGN)
 REPORTS := $(OUT)/reports
@@ -34,6 +48,7 @@ SHELL := /bin/bash
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 STAMP := python3 scripts/stamp.py
+GUI := mkdir -p $(OUT)/runtime && chmod 700 $(OUT)/runtime && QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(OUT)/runtime
 
 COMMON := $(FLOW_LIB)/common.tcl $(BLOCK_DIR)/setup.tcl
 SDC := constraints/$(DESIGN).func.sdc
@@ -52,6 +67,7 @@ route: $(OUT)/5_2_route.odb
 eco: $(OUT)/5_3_eco.odb
 finish: $(OUT)/6_final.gds $(REPORTS)/6_final.png
 
+ifeq ($(ECO),)
 # Each stage reruns when the hash of its inputs changes, not their dates.
 $(OUT)/1_synth.inputs: FORCE
 	@$(STAMP) $@ $(RTL) $(FLOW_LIB)/synth.tcl --setting LANES=$(LANES) --setting CLOCK_PS=$(CLOCK_PS)
@@ -100,7 +116,6 @@ $(OUT)/4_cts.odb: $(OUT)/4_cts.inputs
 
 # Global route runs in two sessions (flow/lib/grt.tcl), the first in the
 # GUI, offscreen, for its congestion map.
-GUI := mkdir -p $(OUT)/runtime && chmod 700 $(OUT)/runtime && QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(OUT)/runtime
 
 $(OUT)/5_1_grt.odb: $(OUT)/5_1_grt.inputs
 	@mkdir -p $(REPORTS) $(LOGS)
@@ -122,6 +137,10 @@ $(OUT)/6_final.odb: $(OUT)/6_final.inputs
 	$(OPENROAD) -log $(LOGS)/6_final.log $(FLOW_LIB)/finish.tcl
 	$(OPENROAD) -log $(LOGS)/6_shift.log $(FLOW_LIB)/shift_report.tcl
 
+else
+include flow/eco.mk
+endif
+
 $(OUT)/6_final.def $(OUT)/6_final.v: $(OUT)/6_final.odb
 
 # The GDS is streamed from the DEF with the platform's layer map and every
@@ -140,7 +159,8 @@ $(REPORTS)/6_final.png: $(OUT)/6_final.odb $(FLOW_LIB)/picture.tcl
 	$(GUI) ODB=$< IMAGE=$@ openroad -no_init -no_splash -gui -exit $(FLOW_LIB)/picture.tcl
 
 # floorplan and scan targets on the placed design
-CHECK_FLOORPLAN := openroad -python -no_splash -exit scripts/check_floorplan.py --setup $(BLOCK_DIR)/setup.tcl --floorplan $(OUT)/2_floorplan.odb
+FLOORPLAN_ODB := $(if $(ECO),$(BASE_BUILD)/$(DESIGN),$(OUT))/2_floorplan.odb
+CHECK_FLOORPLAN := openroad -python -no_splash -exit scripts/check_floorplan.py --setup $(BLOCK_DIR)/setup.tcl --floorplan $(FLOORPLAN_ODB)
 
 check-floorplan: $(OUT)/3_place.odb
 	$(CHECK_FLOORPLAN) $< | tee $(REPORTS)/check_floorplan.txt; exit $${PIPESTATUS[0]}
@@ -169,7 +189,8 @@ test:
 	scripts/test.sh
 
 # scan shift and four-state simulations
-SIMS := build/sims
+SIMS := $(if $(ECO),$(ECO_ROOT)/sims,build/sims)
+FOUR_STATE_SOURCE := $(if $(ECO),$(ECO_SOURCE),.)
 SCAN_SIM_INPUT ?= $(OUT)/3_place.odb
 
 .PHONY: scan-sim scan-sim-damaged four-state-sim four-state-sim-damaged
@@ -193,7 +214,7 @@ scan-sim-damaged: $(SCAN_SIM_INPUT)
 
 four-state-sim: $(RTL)
 	@mkdir -p $(SIMS)/xsim
-	python3 scripts/four_state_sim.py --lanes $(LANES) --work $(SIMS)/xsim | tee $(SIMS)/xsim/four_state.txt; exit $${PIPESTATUS[0]}
+	python3 scripts/four_state_sim.py --lanes $(LANES) --source $(FOUR_STATE_SOURCE) --work $(SIMS)/xsim | tee $(SIMS)/xsim/four_state.txt; exit $${PIPESTATUS[0]}
 
 # Both runs must fail and name the unknown output: one without cfg_rst_n,
 # one with m_axis_tready unknown after reset.

@@ -14,7 +14,7 @@ in ``model/test_chn_model.py``. The status below is that of the sign-off bench
 check with all twelve runs passing, the model tests, the job-list check and
 the placement of the 1668 x 1112 um outline. The netlist runs are the
 gate-level simulation of the same bench on the final routed netlist, which
-sign-off makes, and they passed on the routed block of commit 4900f40.
+sign-off makes, and they passed on release 1.0's final netlist (route-9).
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +101,7 @@ sign-off makes, and they passed on the routed block of commit 4900f40.
        synchronously. R11 completes this fix.
      - Run ``reset_clk`` (plans read back unchanged after ``rst_n`` pulses
        at random phases in mid-traffic), on RTL and on the netlist.
-     - closed, netlist runs passed at sign-off on commit 4900f40
+     - closed, netlist runs passed at sign-off on route-9
    * - R8
      - After a switch, levels two and three still read the old plan for up
        to two frames, and a host write to that plan landed at an
@@ -146,7 +146,7 @@ sign-off makes, and they passed on the routed block of commit 4900f40.
      - Run ``reset_clk`` (plans read back unchanged after ``rst_n`` pulses
        at random phases during coefficient writes). Static timing of the
        ``rst_sync_n`` paths.
-     - closed, netlist runs passed at sign-off on commit 4900f40
+     - closed, netlist runs passed at sign-off on route-9
    * - R12
      - The port did not say when ``reg_req`` must fall. A four-phase host
        still holding ``reg_req`` after ``reg_ack`` was taken as a new
@@ -286,3 +286,105 @@ placed for each macro. The outline, macro overlaps, pin counts per edge, the
 SRAM read path, the multiplier, the port budgets, the frame cycles and the
 latency were recomputed and are within budget. The figures are derived in
 the plan, section Derived sizes and margins.
+
+Release 1.1: the SATURATED flag
+-------------------------------
+
+Release 1.1 adds STATUS bit 5, SATURATED, as a functional ECO on the
+release 1.0 database. Before the patch was final, the change was reviewed
+against the requirements, the plan and the interface specification in the
+same way, and the rows below are its faults. The run sat-2 is the ECO of the
+working build, and release-1.1 is ``make signoff`` from a clean clone (run
+record Release 1.1: the SATURATED ECO).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 28 22 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - The ECO hung each new flop on the nearest clock leaf. Next to the
+       write-back that is a gated leaf, so ``clipped`` on ``mask_clk``
+       would miss every ``ya`` clip and hold a ``lo`` clip for 7 cycles,
+       and ``saturated`` on the register file's gated clock would lose a
+       clip outside an access.
+     - High
+     - A new flop takes only a leaf that reaches the ``clk`` port through
+       buffers and inverters, with no clock gate on the way
+       (``eco_clock_leaf`` in ``flow/lib/eco_patch.tcl``).
+     - Bench run ``saturation`` on the final netlist (sign-off check
+       ``gatesim``); the ECO's log names each leaf.
+     - closed (sat-2)
+   * - S2
+     - The interface specification did not give bit 5, when it sets, its
+       latency, a clip meeting a W1C, or a W1C replayed after
+       ``cfg_rst_n``.
+     - Medium
+     - Section Saturation flag and four rows of Requests that meet in the
+       interface specification.
+     - Bench run ``saturation``, written from it.
+     - closed
+   * - S3
+     - A sum that rounds from -32769 up onto -32768 saturates to the value
+       that rounding gives anyway, and the first patch counted it as a
+       clip, where the model does not (16,384 values per stage).
+     - Medium
+     - ``clipped`` leaves out that case (``lands_on_minimum`` in
+       ``chn_round_sat``), so a clip is a limited result, as the model and
+       the specification define it.
+     - Bench run ``saturation`` (rounding onto -32768 must not set the
+       flag), model tests.
+     - closed
+   * - S4
+     - No bench run clipped a chosen stage, so mutants of the new logic
+       would survive.
+     - Medium
+     - Case ``saturation`` clips each of ``ya``, ``yc``, ``lo`` and ``hi``,
+       I and Q, on purpose, with the collision, both resets and the
+       rounding edges. The model reports the first clipped sample.
+     - Sign-off checks ``bench``, ``coverage`` and ``mutants`` on the
+       patched copy.
+     - closed
+   * - S5
+     - The ECO ORs ``acc_valid``, the address 0x0002 and ``saturated`` into
+       the data input of ``core_rdata[5]``, where the RTL changes the read
+       mux. If ``acc_valid`` were high after the load, a clip could change
+       the read data during the crossing.
+     - Medium
+     - None to the patch. For a control register ``acc_done`` equals
+       ``acc_valid``, so ``acc_valid`` is high exactly in the load cycle
+       and falls after it. Equivalence proves the ECO netlist against the
+       resynthesised patched RTL.
+     - Sign-off check ``equiv`` (sat-2).
+     - closed
+   * - S6
+     - The nearest chain to ``saturated`` can be chain 7 of ``cfg_clk``, and
+       two flops on one chain leave the ``clk`` chains two flops apart.
+     - Medium
+     - A new flop joins only a chain of flops on the ungated ``clk``, and
+       each new flop a chain of its own.
+     - ``make scan-sim`` on the ECO's netlist, ``make utilization``.
+     - closed
+   * - S7
+     - The copied cones read all 40 bits of eight registers, so 320 base
+       nets gain a load, 39 of them past the fanout limit of 8.
+     - Low
+     - The existing ``saturate`` nets have no names to find them by, so the
+       cones are copied. Each copy is placed among the registers it reads,
+       and a net over the fanout limit gets a buffer that takes the new
+       loads and the base load with the most setup slack.
+     - Sign-off checks ``electrical`` and ``slack`` (sat-2).
+     - closed
+   * - S8
+     - The change did not say where the new flops' asynchronous RESET_B
+       goes.
+     - Low
+     - RESET_B is tied high by a tie cell of its own, and the synchronous
+       reset stays in the copied data cone.
+     - Sign-off check ``equiv``, four-state simulation of the patched RTL.
+     - closed

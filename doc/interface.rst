@@ -276,7 +276,8 @@ them have no effect and set no error.
      - STATUS
      - R, W1C
      - Bit 0 RUNNING, bit 1 CLEARING, bit 2 ERROR (write 1 to clear),
-       bit 3 SWITCH_PENDING, bit 4 DRAINING
+       bit 3 SWITCH_PENDING, bit 4 DRAINING, bit 5 SATURATED (write 1 to
+       clear)
    * - 0x0003
      - TREE
      - R/W
@@ -318,6 +319,37 @@ Words for splitter 7, and masking word ``j = 7``, are stored and read back
 but never used. FRAME, SWITCHED_AT and SWITCH_FRAME are 32 bits wide. All
 registers but the coefficient memories return to their reset values on
 ``rst_n``. STATUS, PLAN_NEXT, SWITCH_FRAME, FRAME and SWITCHED_AT reset to 0.
+
+Saturation flag
+~~~~~~~~~~~~~~~
+
+SATURATED (STATUS bit 5) tells the host that some result was clipped since
+it last cleared the flag. It is set when ``rnd()`` limits a result that is
+written: ``ya`` or ``yc`` of any splitter, which go to its masking lines, or
+``lo`` or ``hi``, which go to a child's delay line or, at level three, to
+the output FIFO. I and Q count alike. A result is clipped when the rounded
+quotient ``q`` lies outside -32768 to 32767, so a sum that rounds onto
+-32768 (``q = -32769`` rounded up) is not clipped. Levels one and two form
+no bands at odd ``n``, so nothing there can set the flag.
+
+A write-back register that takes a clipped result at the end of ``clk``
+cycle ``t`` sets SATURATED at the end of cycle ``t+1``. A STATUS access
+performed in cycle ``t+2`` or later reads 1, and one performed in cycle
+``t+1`` still reads the old value. Writing STATUS with bit 5 set clears the
+flag, unless a clip sets it in the same cycle, in which case it stays set,
+as ERROR does for a refused access. Writes with bit 5 clear leave it. START,
+STOP and the drain after STOP leave it unchanged, and results written
+during the drain count as any others.
+
+``rst_n`` clears SATURATED. A clip in the cycles around the assertion of
+``rst_n`` can set it only until the reset reaches the ``clk`` domain, so it
+reads 0 after every ``rst_n``. The engine is stopped after a reset, so no
+result is written in the first cycles after the release. ``cfg_rst_n``
+alone leaves SATURATED as it is.
+
+For example, a host that polls STATUS every millisecond and reads 0x21
+knows that the engine runs and that at least one sample since its last
+clear was limited. It writes 0x20 to clear the flag and reads again later.
 
 Starting and stopping
 ~~~~~~~~~~~~~~~~~~~~~
@@ -423,7 +455,8 @@ How a reset meets an open access:
      - Taken as a new access after the reset, performed and acknowledged,
        because the reset counts as ``reg_req`` sampled low. The access that
        was open at the reset may so be performed twice, which is harmless
-       since a second START is refused.
+       since a second START is refused. A STATUS write of 1 to bit 5 that
+       is performed twice can also clear a clip that came between the two.
    * - An access starting in the first cycle after either reset
      - Performed and acknowledged normally. After ``rst_n`` the first
        ``clk`` access waits about four ``clk`` cycles for the domain's reset
@@ -463,3 +496,13 @@ Requests that meet
        that cycle.
    * - ``m_axis_tready`` low for any time
      - No loss. Frames wait, then input stops.
+   * - A clip and a STATUS write of 1 to bit 5 in the same ``clk`` cycle
+     - SATURATED stays set
+   * - A STATUS read in the cycle in which SATURATED is set
+     - Reads the old value, 0. The next read gives 1.
+   * - A clip while STOP drains levels two and three
+     - Sets SATURATED, since the drained results are written
+   * - A clip in the cycle in which ``rst_n`` asserts, or in the first cycle
+       after its release
+     - SATURATED reads 0 after the reset. No result is written in the first
+       cycle after the release, because the engine is stopped.

@@ -180,11 +180,14 @@ throughput-damaged:
 	grep -q "FAIL: figure cycles_per_input is missing" $(REPORTS)/damaged/throughput.txt
 
 # utilization by the plan's definition, with the rest of the floorplan check
-utilization: $(FINAL) $(OUT)/2_floorplan.odb
+utilization: $(FINAL) $(FLOORPLAN_ODB)
 	@mkdir -p $(REPORTS)
 	$(CHECK_FLOORPLAN) $(FINAL) | tee $(REPORTS)/check_floorplan_final.txt; exit $${PIPESTATUS[0]}
 
 # whole sign-off
+# Release 1.0 and then the ECO of release 1.1 (ECO=saturation_flag), each
+# with its own configuration and our own scripts.
+ECO_FINAL := build/eco/saturation_flag/flow/$(DESIGN)/6_final.odb
 # Every item runs even when an earlier one fails, and the views are built as
 # far as they can be. signoff exits 0 on an OPEN verdict, so its verdict line
 # decides its item, not its exit code.
@@ -205,8 +208,18 @@ signoff:
 	$(call signoff_item,utilization,$(MAKE) utilization)
 	$(call signoff_item,scan-sim,$(MAKE) scan-sim SCAN_SIM_INPUT=$(FINAL))
 	$(call signoff_item,four-state-sim,$(MAKE) four-state-sim)
+	$(call signoff_item,sat-flow,$(MAKE) -k ECO=saturation_flag finish)
+	$(call signoff_item,sat-views,$(MAKE) -k ECO=saturation_flag views)
+	$(call signoff_item,sat-check-views,$(MAKE) ECO=saturation_flag check-views)
+	$(call signoff_item,sat-signoff,signoff run signoff/$(DESIGN)_sat.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$(DESIGN)_sat)
+	$(call signoff_item,sat-clock-tree,$(MAKE) ECO=saturation_flag clock-tree)
+	$(call signoff_item,sat-throughput,$(MAKE) ECO=saturation_flag throughput WORKLOAD_LOG=$(SIGNOFF_OUT)/$(DESIGN)_sat/bench/run.test=workload.log)
+	$(call signoff_item,sat-utilization,$(MAKE) ECO=saturation_flag utilization)
+	$(call signoff_item,sat-scan-sim,$(MAKE) ECO=saturation_flag scan-sim SCAN_SIM_INPUT=$(ECO_FINAL))
+	$(call signoff_item,sat-four-state-sim,$(MAKE) ECO=saturation_flag four-state-sim)
 	python3 scripts/signoff_summary.py --items $(SIGNOFF_ITEMS) --pending signoff/pending \
-		--out $(SIGNOFF_OUT)/summary.txt flow views check-views signoff clock-tree throughput utilization scan-sim four-state-sim
+		--out $(SIGNOFF_OUT)/summary.txt flow views check-views signoff clock-tree throughput utilization scan-sim four-state-sim \
+		sat-flow sat-views sat-check-views sat-signoff sat-clock-tree sat-throughput sat-utilization sat-scan-sim sat-four-state-sim
 
 # short excerpts of the last sign-off run for the run record
 .PHONY: excerpts

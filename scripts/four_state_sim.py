@@ -23,7 +23,6 @@ MODELS = [
     KIT / "sg13g2_sram" / "verilog" / "RM_IHPSG13_1P_256x32_c2_bm_bist.v",
     KIT / "sg13g2_sram" / "verilog" / "RM_IHPSG13_1P_64x64_c2_bm_bist.v",
 ]
-BENCH = ROOT / "tests" / "xsim" / "four_state_tb.sv"
 TOP = "campbellite_chn"
 FAULTS = ("no-reset", "no-cfg-reset", "x-tready")
 
@@ -39,16 +38,16 @@ def run(command, log):
     return result
 
 
-def rtl_files():
-    files = sorted((ROOT / "rtl").glob("*.sv"))
-    package = ROOT / "rtl" / "chn_job_pkg.sv"
+def rtl_files(source):
+    files = sorted((source / "rtl").glob("*.sv"))
+    package = source / "rtl" / "chn_job_pkg.sv"
     if package not in files:
         raise Failed("rtl/chn_job_pkg.sv is missing")
     files.remove(package)
     return [package] + files
 
 
-def elaborate(work, lanes, log):
+def elaborate(source, work, lanes, log):
     # Icarus 13 stops at the RTL's unpacked array parameters and whole-array
     # assignments. We elaborate the RTL with the slang frontend that synthesis
     # uses and simulate Yosys's Verilog after proc, with no optimisation. An
@@ -59,7 +58,7 @@ def elaborate(work, lanes, log):
     lines = ["yosys -import", "read_liberty -lib %s" % CELL_LIB]
     lines += ["read_liberty -lib %s" % path for path in MACRO_LIBS]
     lines += [
-        "read_slang --top %s -G LANES=%d --ignore-assertions %s" % (TOP, lanes, " ".join(str(path) for path in rtl_files())),
+        "read_slang --top %s -G LANES=%d --ignore-assertions %s" % (TOP, lanes, " ".join(str(path) for path in rtl_files(source))),
         "hierarchy -check -top %s" % TOP,
         "yosys proc",
         "bwmuxmap",
@@ -78,6 +77,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--work", type=Path, default=ROOT / "build/sims/xsim")
     parser.add_argument("--lanes", type=int, default=8)
+    parser.add_argument("--source", type=Path, default=ROOT,
+                        help="the folder that holds rtl/ and tests/xsim/, such as an ECO's patched copy")
     parser.add_argument("--fault", choices=FAULTS,
                         help="leave out one reset, or drive m_axis_tready unknown after reset")
     args = parser.parse_args()
@@ -91,11 +92,14 @@ def main():
         for path in MODELS + [CELL_LIB] + MACRO_LIBS:
             if not path.exists():
                 raise Failed("%s is missing" % path)
-        design = elaborate(args.work, args.lanes, log)
+        bench = args.source / "tests" / "xsim" / "four_state_tb.sv"
+        if not bench.exists():
+            raise Failed("%s is missing" % bench)
+        design = elaborate(args.source, args.work, args.lanes, log)
 
         image = args.work / ("four_state_%s.vvp" % tag)
         command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-o", str(image), "-s", "four_state_tb",
-                   "-P", "four_state_tb.LANES=%d" % args.lanes, str(BENCH), str(design)] + [str(path) for path in MODELS]
+                   "-P", "four_state_tb.LANES=%d" % args.lanes, str(bench), str(design)] + [str(path) for path in MODELS]
         result = run(command, log)
         if result.returncode != 0:
             messages = [line for line in result.stderr.splitlines() if "error" in line.lower()]

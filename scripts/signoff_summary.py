@@ -44,8 +44,10 @@ def main():
 
     pending = read_pending(args.pending)
     rows = []
-    verdict = "no verdict"
+    verdicts = []
     for name in args.names:
+        # An ECO's items carry its prefix, as sat-signoff does.
+        kind = name.split("-", 1)[1] if name.startswith("sat-") else name
         log = args.items / f"{name}.log"
         status = args.items / f"{name}.status"
         lines = log.read_text(errors="replace").splitlines() if log.exists() else []
@@ -53,18 +55,19 @@ def main():
         result = "PASS" if code == "0" else "FAIL"
         figure = "-" if code == "0" else f"exit {code}" if code else "did not run"
 
-        if name == "signoff":
+        if kind == "signoff":
             match = last_match(VERDICT, lines)
             if match:
-                verdict = match.group(0)
-                figure = verdict
+                verdicts.append(match.group(0))
+                figure = match.group(0)
                 result = {"PASS": "PASS", "OPEN": "OPEN"}.get(match.group(1), "FAIL")
             else:
                 result = "FAIL"
                 figure = "no verdict line"
+                verdicts.append(f"{name}: no verdict line")
         else:
             match = last_match(RESULT, lines)
-            extra = last_match(FIGURES[name], lines) if name in FIGURES else None
+            extra = last_match(FIGURES[kind], lines) if kind in FIGURES else None
             parts = [found for found in (match and match.group(2), extra and extra.group(1)) if found]
             if parts:
                 figure = ", ".join(parts)
@@ -81,8 +84,8 @@ def main():
     counts = {result: sum(1 for _, row_result, _ in rows if row_result == result) for result in ("PASS", "OPEN", "FAIL")}
     text = [f"{'item':{width}}  result  figure"]
     text += [f"{name:{width}}  {result:6}  {figure[:160]}" for name, result, figure in rows]
-    text += ["", f"signoff verdict: {verdict}",
-             f"make signoff: {counts['PASS']} passed, {counts['OPEN']} open, {counts['FAIL']} failed"]
+    text += [""] + [f"signoff verdict: {verdict}" for verdict in verdicts or ["no verdict"]]
+    text += [f"make signoff: {counts['PASS']} passed, {counts['OPEN']} open, {counts['FAIL']} failed"]
     args.out.parent.mkdir(parents=True, exist_ok=True)
     args.out.write_text("\n".join(text) + "\n")
     print("\n".join(text))

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# The project's test command: model, job list, bench, coverage and mutants, the flow
+# The project's test command: model, job list, bench, coverage and mutants of
+# release 1.0 and of release 1.1's patched copy, the flow
 # through placement with its floorplan check, the early sign-off, and the
 # scan shift and four-state simulations.
 set -uo pipefail
@@ -36,6 +37,10 @@ step job-list-bad fails python3 scripts/check_job_list.py tests/cases/job_list_b
 # bench, coverage and mutants on the RTL
 step function signoff run signoff/campbellite_chn.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out build/signoff/test-function
 
+# release 1.1: bench, coverage and mutants on the patched copy
+step eco-source make ECO=saturation_flag source
+step function-sat signoff run signoff/campbellite_chn_sat.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out build/signoff/test-function-sat
+
 # flow through placement, then its targets and the early sign-off
 step place make place THREADS="$THREADS"
 step floorplan make check-floorplan
@@ -47,6 +52,7 @@ step scan-sim make scan-sim
 step scan-sim-bad make scan-sim-damaged
 step four-state make four-state-sim
 step four-state-bad make four-state-sim-damaged
+step four-state-sat make ECO=saturation_flag four-state-sim
 
 echo
 if [ "$failed" -ne 0 ]; then

@@ -1,0 +1,3 @@
+# registers of the patched RTL that the ECO adds, and the prefix of its cells and nets
+ECO_REGISTERS := u_engine.u_writeback.clipped$$* u_regfile.saturated$$*
+ECO_PREFIX := eco_sat

@@ -1,0 +1,492 @@
+diff -ruN a/tb/campbellite_chn_tb.sv b/tb/campbellite_chn_tb.sv
+--- a/tb/campbellite_chn_tb.sv	2026-12-23 15:04:32.220240937 +0000
++++ b/tb/campbellite_chn_tb.sv	2026-12-23 15:04:32.357398927 +0000
+@@ -5,9 +5,15 @@
+ 
+   localparam int MAX_INPUTS = 2048;
+   localparam int MAX_OUTPUTS = 4096;
++  localparam int MAX_TRIALS = 128;
+   localparam int ACK_TIMEOUT = 400;
+   localparam real CFG_PERIOD_NS = 20.0;
+ 
++  // A lone clip is placed against an access raised this many cfg_clk cycles
++  // after an aligned edge, at delays of up to TRIAL_DELAYS clk cycles.
++  localparam int TRIAL_LEAD = 64;
++  localparam int TRIAL_DELAYS = 256;
++
+   // A stalled output must stop the input within two frames plus both FIFOs (8 + 8 + 16 samples).
+   localparam int STALL_INPUT_LIMIT = 32;
+ 
+@@ -31,6 +37,7 @@
+   localparam logic [31:0] STATUS_ERROR = 32'h04;
+   localparam logic [31:0] STATUS_PENDING = 32'h08;
+   localparam logic [31:0] STATUS_DRAINING = 32'h10;
++  localparam logic [31:0] STATUS_SATURATED = 32'h20;
+   localparam logic [31:0] TREE_RESET = 32'h0009_2492;
+   localparam logic [31:0] ID_UPPER = 32'h0043_4801;
+ 
+@@ -159,6 +166,14 @@
+   int switch_plan [8];
+   int pause_frame = 0;
+   int pause_arm_frame = 0;
++  int clip_count = 0;
++  int clip_frame = 0;
++  int clip_node = 0;
++  int clip_output = 0;
++  int trial_count = 0;
++  int burst_frame = 0;
++  int burst_frames = 0;
++  logic [31:0] trial_words [MAX_TRIALS];
+ 
+   task automatic read_words(input string file, input int count);
+     foreach (raw_words[i])
+@@ -177,7 +192,8 @@
+   task automatic load_case(input string name);
+     string directory;
+     bit usable;
+-    directory = {"tests/cases/", name, "/"};
++    // Release 1.1's cases lie in the patched copy that make builds.
++    directory = {"build/eco/saturation_flag/source/tests/cases/", name, "/"};
+ 
+     read_words({directory, "params.hex"}, 32);
+     foreach (params[i])
+@@ -193,17 +209,30 @@
+     end
+     pause_frame = params[21];
+     pause_arm_frame = params[22];
++    clip_count = params[23];
++    clip_frame = params[24];
++    clip_node = params[25];
++    clip_output = params[27];
++    trial_count = params[28];
++    burst_frame = params[29];
++    burst_frames = params[30];
+     usable = input_count > 0 && input_count % 4 == 0 && input_count <= MAX_INPUTS
+              && output_count == 2 * input_count && switch_count >= 0 && switch_count <= 8
+              && case_plan >= 0 && case_plan <= 3;
+     for (int i = 0; i < switch_count && usable; i++)
+       usable = switch_plan[i] >= 0 && switch_plan[i] <= 3;
++    if (clip_count > 0)
++      usable = usable && clip_frame >= 0 && clip_frame <= input_count / 4 + 1
++               && clip_output >= 0 && clip_output < output_count;
++    usable = usable && trial_count >= 0 && trial_count <= MAX_TRIALS;
+     if (!usable) begin
+       check_fail($sformatf("case %s has unusable parameters N=%0d M=%0d S=%0d", name,
+                            input_count, output_count, switch_count));
+       input_count = 0;
+       output_count = 0;
+       switch_count = 0;
++      clip_count = 0;
++      trial_count = 0;
+     end
+ 
+     read_words({directory, "coef_model.hex"}, 256);
+@@ -215,6 +244,11 @@
+     read_words({directory, "input.hex"}, input_count);
+     for (int i = 0; i < input_count; i++)
+       input_samples[i] = raw_words[i][31:0];
++    if (trial_count > 0) begin
++      read_words({directory, "trials.hex"}, trial_count);
++      for (int i = 0; i < trial_count; i++)
++        trial_words[i] = raw_words[i][31:0];
++    end
+ 
+     foreach (raw_expect[i])
+       raw_expect[i] = {1'b1, 36'h0};
+@@ -230,6 +264,9 @@
+       check_fail($sformatf("expect.hex of %s holds more than %0d words", name, output_count));
+     $display("case %s: %0d input samples, %0d channel samples, %0d switches, TREE %08x, plan %0d",
+              name, input_count, output_count, switch_count, case_tree, case_plan);
++    if (clip_count > 0)
++      $display("case %s: %0d clipped results, the first in frame %0d (node %04x), SATURATED due by channel sample %0d",
++               name, clip_count, clip_frame, clip_node, clip_output);
+   endtask
+ 
+   // register port host and handshake monitor
+@@ -379,8 +416,64 @@
+       check_fail($sformatf("%s reads 0x%08x, expected 0x%08x", name, value, want));
+   endtask
+ 
++  // SATURATED as the model predicts it: clear, set, or either while a clip may
++  // have been written but its channel sample has not yet left.
++  localparam int SAT_CLEAR = 0;
++  localparam int SAT_SET = 1;
++  localparam int SAT_EITHER = 2;
++
++  int sat_state = SAT_CLEAR;
++  int sat_clip_inputs = MAX_INPUTS + 1;
++  int sat_clip_output = MAX_OUTPUTS;
++
++  function automatic int saturated_expected();
++    if (sat_state == SAT_SET || out_index > sat_clip_output)
++      return SAT_SET;
++    if (in_index >= sat_clip_inputs)
++      return SAT_EITHER;
++    return sat_state;
++  endfunction
++
++  // The bench knows the state now, and the model says nothing of later clips.
++  task automatic settle_saturated(input int state);
++    sat_state = state;
++    sat_clip_inputs = MAX_INPUTS + 1;
++    sat_clip_output = MAX_OUTPUTS;
++  endtask
++
++  // A read is performed between the two looks, so set must hold before it and clear after it.
++  function automatic int saturated_during(input int at_raise, input int at_ack);
++    if (at_raise == SAT_SET)
++      return SAT_SET;
++    if (at_raise == SAT_CLEAR && at_ack == SAT_CLEAR)
++      return SAT_CLEAR;
++    return SAT_EITHER;
++  endfunction
++
++  task automatic check_status(input logic [31:0] value, input logic [31:0] want, input logic [31:0] ignore,
++                              input int saturated, input string where);
++    logic [31:0] mask;
++    mask = ~ignore;
++    if (saturated == SAT_SET)
++      want = want | STATUS_SATURATED;
++    else if (saturated == SAT_EITHER)
++      mask = mask & ~STATUS_SATURATED;
++    if ((value & mask) !== (want & mask))
++      check_fail($sformatf("STATUS %s reads 0x%08x, expected 0x%08x%s", where, value, want,
++                           saturated == SAT_EITHER ? " with SATURATED either" : ""));
++  endtask
++
+   task automatic expect_status(input logic [31:0] want, input string where);
+-    expect_reg(REG_STATUS, want, {"STATUS ", where});
++    logic [31:0] value;
++    int at_raise;
++    at_raise = saturated_expected();
++    reg_read(REG_STATUS, value);
++    check_status(value, want, 0, saturated_during(at_raise, saturated_expected()), where);
++  endtask
++
++  task automatic clear_saturated();
++    reg_write(REG_STATUS, STATUS_SATURATED);
++    settle_saturated(SAT_CLEAR);
+   endtask
+ 
+   task automatic clear_error();
+@@ -520,6 +613,10 @@
+     #0.5;
+     carry_index = out_index;
+     carry_count = out_limit - out_index;
++    sat_state = saturated_expected();
++    sat_clip_inputs = clip_count > 0 ? 4 * (clip_frame + 1 < input_count / 4 ? clip_frame + 1 : input_count / 4)
++                                     : MAX_INPUTS + 1;
++    sat_clip_output = clip_count > 0 ? clip_output : MAX_OUTPUTS;
+     in_index = 0;
+     in_limit = inputs;
+     out_index = 0;
+@@ -674,11 +771,13 @@
+   task automatic wait_switch(input int frame, input int plan);
+     logic [31:0] status;
+     longint deadline;
++    int at_raise;
+     deadline = clk_cycle + longint'(frame + 4) * frame_cycles * 4 + 20000;
+     forever begin
++      at_raise = saturated_expected();
+       reg_read(REG_STATUS, status);
+-      if ((status & ~STATUS_PENDING) !== STATUS_RUNNING)
+-        check_fail($sformatf("STATUS 0x%02x while waiting for the switch at frame %0d", status, frame));
++      check_status(status, STATUS_RUNNING, STATUS_PENDING, saturated_during(at_raise, saturated_expected()),
++                   $sformatf("while waiting for the switch at frame %0d", frame));
+       if (!(status & STATUS_PENDING))
+         break;
+       if (clk_cycle > deadline) begin
+@@ -717,6 +816,7 @@
+     in_enable = 1'b0;
+     out_limit = out_index;
+     carry_count = 0;
++    settle_saturated(SAT_CLEAR);
+   endtask
+ 
+   // low for at least low_cycles full cycles
+@@ -1173,6 +1273,7 @@
+     logic [31:0] ignored;
+     logic [31:0] last_value;
+     bit acked;
++    int at_raise;
+ 
+     load_case("smoke");
+     set_watchdog(80, 1);
+@@ -1290,9 +1391,10 @@
+     if (!acked)
+       check_fail("no reg_ack for a START held through cfg_rst_n");
+     host_lower();
++    at_raise = saturated_expected();
+     reg_read(REG_STATUS, value);
+-    if ((value & ~STATUS_CLEARING) !== (STATUS_RUNNING | STATUS_ERROR))
+-      check_fail($sformatf("STATUS reads 0x%02x after a START held through cfg_rst_n", value));
++    check_status(value, STATUS_RUNNING | STATUS_ERROR, STATUS_CLEARING, saturated_during(at_raise, saturated_expected()),
++                 "after a START held through cfg_rst_n");
+     clear_error();
+     set_input_limit(input_count);
+     finish_stream(0);
+@@ -1626,6 +1728,244 @@
+     finish_stream(0);
+   endtask
+ 
++  // SATURATED
++
++  realtime clk_rise_time = 0.0;
++
++  always @(posedge clk)
++    clk_rise_time = $realtime;
++
++  // Return at a falling edge of cfg_clk 1.0 to 1.5 ns after a rising edge of
++  // clk. The two clocks drift by about 0.14 ns every three cfg_clk cycles, so
++  // a request raised a fixed number of cycles later always reaches the clk
++  // side in the same cycle, counted from this edge.
++  task automatic align_cfg();
++    forever begin
++      @(negedge cfg_clk);
++      if ($realtime - clk_rise_time >= 1.0 && $realtime - clk_rise_time < 1.5)
++        break;
++    end
++  endtask
++
++  task automatic pause_at_sample(input int count);
++    set_input_limit(count);
++    wait_inputs(count);
++    wait_clk(2 * frame_cycles);
++  endtask
++
++  // The last sample of a frame with one lone clip goes in delay clk cycles
++  // after an aligned edge, and a STATUS read, or a write of 1 to SATURATED,
++  // is raised TRIAL_LEAD cfg_clk cycles after it. Returns bit 5 as the read
++  // saw it, or as it reads after the write.
++  task automatic lone_clip_trial(input int frame, input bit write, input int delay, output bit saturated);
++    bit acked;
++    logic [31:0] data;
++    longint start;
++
++    pause_at_sample(4 * frame + 3);
++    clear_saturated();
++    expect_status(STATUS_RUNNING, $sformatf("before the lone clip of frame %0d", frame));
++
++    align_cfg();
++    start = clk_cycle;
++    fork
++      begin
++        wait_cfg(TRIAL_LEAD - 1);
++        host_raise(write, REG_STATUS, STATUS_SATURATED);
++        host_wait_ack(acked, data, ACK_TIMEOUT);
++        if (!acked)
++          check_fail("no reg_ack for an access against a lone clip");
++        host_lower();
++      end
++      begin
++        do
++          @(negedge clk);
++        while (clk_cycle < start + delay);
++        #0.5;
++        in_limit = 4 * frame + 4;
++      end
++    join
++    wait_inputs(4 * frame + 4);
++    wait_clk(2 * frame_cycles);
++
++    if (write) begin
++      reg_read(REG_STATUS, data);
++    end else if ((data & ~STATUS_SATURATED) !== STATUS_RUNNING) begin
++      check_fail($sformatf("STATUS reads 0x%08x against the lone clip of frame %0d", data, frame));
++    end
++    saturated = data[5];
++    if (write) begin
++      settle_saturated(saturated ? SAT_SET : SAT_CLEAR);
++    end else begin
++      settle_saturated(SAT_SET);
++      expect_status(STATUS_RUNNING, $sformatf("after the lone clip of frame %0d", frame));
++    end
++  endtask
++
++  // trial word: frame, kind (lone clip, clip by rounding up, rounding onto -32768), part, quantity
++  function automatic string source_name(input logic [31:0] word);
++    string quantities [4] = '{"ya", "yc", "lo", "hi"};
++    string kinds [4] = '{"", " rounding up", " rounding onto -32768", ""};
++    return {quantities[word[1:0]], word[4] ? " of Q" : " of I", kinds[word[7:6]]};
++  endfunction
++
++  // A sum that rounds up from -32768.5 onto -32768 is no clip.
++  task automatic minimum_trial(input int frame, input string name);
++    pause_at_sample(4 * frame + 3);
++    clear_saturated();
++    pause_at_sample(4 * frame + 4);
++    expect_status(STATUS_RUNNING, {"after ", name});
++  endtask
++
++  // A read sees SATURATED only from the second cycle after the clipped result
++  // is written, and a write of 1 in a cycle clears it unless the clip sets it
++  // in that same cycle. So for each delay the write must leave exactly the
++  // opposite of what the read saw, including the delay where the write meets
++  // the set. We search for the last delay at which the read still sees the clip.
++  task automatic collision_trials(input int first, input int count);
++    string name;
++    int used;
++    int early;
++    int late;
++    int middle;
++    bit seen;
++    bit left;
++    int checked;
++
++    name = source_name(trial_words[first]);
++    used = 0;
++    lone_clip_trial(trial_words[first][31:8], 1'b0, 0, seen);
++    used++;
++    if (!seen)
++      check_fail({"a read at delay 0 missed the lone clip of ", name});
++    lone_clip_trial(trial_words[first + used][31:8], 1'b0, TRIAL_DELAYS - 1, seen);
++    used++;
++    if (seen)
++      check_fail($sformatf("a read at delay %0d saw the lone clip of %s", TRIAL_DELAYS - 1, name));
++
++    early = 0;
++    late = TRIAL_DELAYS - 1;
++    while (late - early > 1 && used < count) begin
++      middle = (early + late) / 2;
++      lone_clip_trial(trial_words[first + used][31:8], 1'b0, middle, seen);
++      used++;
++      if (seen)
++        early = middle;
++      else
++        late = middle;
++    end
++    $display("lone clip of %s: the last read to see it is at delay %0d", name, early);
++
++    checked = 0;
++    for (int offset = -1; offset <= 2 && used + 1 < count; offset++) begin
++      lone_clip_trial(trial_words[first + used][31:8], 1'b0, early + offset, seen);
++      lone_clip_trial(trial_words[first + used + 1][31:8], 1'b1, early + offset, left);
++      used += 2;
++      checked++;
++      $display("lone clip of %s at delay %0d: read %0d, after the write %0d", name, early + offset, seen, left);
++      if (seen !== (offset <= 0))
++        check_fail($sformatf("a read at delay %0d gives %0d, not as at the search", early + offset, seen));
++      if (left === seen)
++        check_fail($sformatf("SATURATED reads %0d after a write of 1 at delay %0d, where a read gives %0d (%s)",
++                             left, early + offset, seen, name));
++    end
++    if (late - early > 1 || checked < 4)
++      check_fail($sformatf("%0d lone clips of %s are too few for the search", count, name));
++  endtask
++
++  task automatic test_saturation();
++    int group;
++    int writes;
++    int burst_end;
++    bit seen;
++
++    load_case("saturation");
++    set_watchdog(input_count / 2 + 8 * trial_count, 1);
++    if (clip_count == 0 || clip_node != 32'h1000 || clip_frame < 3 || trial_count < 16
++        || trial_words[0][31:8] <= clip_frame + 1 || burst_frame <= trial_words[trial_count - 1][31:8]
++        || burst_frames < 4) begin
++      check_fail("case saturation has no usable clips");
++      return;
++    end
++    load_plan(case_plan, case_plan);
++    configure(case_tree, case_plan);
++    restart_stream(input_count, output_count);
++    start_engine(0);
++
++    // first clip
++    pause_at_sample(4 * clip_frame + 3);
++    expect_status(STATUS_RUNNING, "with the first clip one sample away");
++    pause_at_sample(4 * clip_frame + 4);
++    expect_reg(REG_STATUS, STATUS_RUNNING | STATUS_SATURATED, "STATUS after the first clip");
++    settle_saturated(SAT_SET);
++
++    // held through clean frames, and only its own bit clears it
++    pause_at_frame(trial_words[0][31:8]);
++    expect_status(STATUS_RUNNING, "after the clean frames");
++    reg_write(REG_STATUS, STATUS_ERROR);
++    expect_status(STATUS_RUNNING, "after writing 1 to ERROR");
++    reg_write(REG_STATUS, ~STATUS_SATURATED);
++    expect_status(STATUS_RUNNING, "after writing 1 to every other bit");
++    clear_saturated();
++    expect_status(STATUS_RUNNING, "after writing 1 to SATURATED");
++
++    // Trials come in groups of one source and kind. A long group of lone clips
++    // is searched for the collision, and a short one shows that its source sets
++    // the bit.
++    for (int first = 0; first < trial_count; first += group) begin
++      group = 1;
++      while (first + group < trial_count && trial_words[first + group][7:0] == trial_words[first][7:0])
++        group++;
++      if (trial_words[first][7:6] == 2'd2) begin
++        for (int i = first; i < first + group; i++)
++          minimum_trial(trial_words[i][31:8], source_name(trial_words[i]));
++      end else if (group >= 16) begin
++        collision_trials(first, group);
++      end else begin
++        for (int i = first; i < first + group; i++) begin
++          lone_clip_trial(trial_words[i][31:8], 1'b0, 0, seen);
++          if (!seen)
++            check_fail({"a read at delay 0 missed the clip of ", source_name(trial_words[i])});
++        end
++      end
++    end
++
++    // Writes of 1 while the burst clips in every frame. The last write ends
++    // before the last burst frame starts, so a clip follows it.
++    burst_end = 4 * (burst_frame + burst_frames);
++    writes = 0;
++    set_input_limit(burst_end);
++    wait_inputs(4 * burst_frame + 4);
++    while (in_index < burst_end - 6) begin
++      reg_write(REG_STATUS, STATUS_SATURATED);
++      writes++;
++    end
++    pause_at_sample(burst_end);
++    $display("%0d writes of 1 to SATURATED during the burst", writes);
++    expect_reg(REG_STATUS, STATUS_RUNNING | STATUS_SATURATED, "STATUS after writes of 1 during the burst");
++    settle_saturated(SAT_SET);
++
++    // rst_n alone, in mid-traffic, and a read in the first cycle after it
++    set_input_limit(input_count);
++    wait_outputs(out_index + 16);
++    pulse_rst_n($urandom_range(4, 30));
++    expect_status(0, "in the first cycle after rst_n");
++
++    // cfg_rst_n alone keeps it
++    configure(case_tree, case_plan);
++    restart_stream(input_count, output_count);
++    start_engine(0);
++    set_input_limit(input_count);
++    wait_outputs(clip_output + 1 + $urandom_range(0, 16));
++    wait_random_ns(CFG_PERIOD_NS);
++    assert_cfg_rst_n();
++    release_cfg_rst_n($urandom_range(4, 6), 1'b0);
++    expect_status(STATUS_RUNNING, "in the first cycle after cfg_rst_n");
++    finish_stream(0);
++    clear_saturated();
++    expect_status(0, "after writing 1 to SATURATED while stopped");
++  endtask
++
+   initial begin
+     if (!$value$plusargs("test=%s", test_name))
+       test_name = "workload";
+@@ -1638,6 +1978,11 @@
+       "lmix_a": run_case("lmix_a", 1'b0);
+       "lmix_b": run_case("lmix_b", 1'b0);
+       "lmix_c": run_case("lmix_c", 1'b0);
++      "lmix": begin
++        run_case("lmix_a", 1'b0);
++        run_case("lmix_b", 1'b0);
++        run_case("lmix_c", 1'b0);
++      end
+       "saturate": begin
+         run_case("saturate", 1'b0);
+         run_case("roundup", 1'b0);
+@@ -1649,6 +1994,7 @@
+       "collisions": test_collisions();
+       "stop_start": test_stop_start();
+       "past_switch": test_past_switch();
++      "saturation": test_saturation();
+       default: check_fail({"unknown test ", test_name});
+     endcase
+ 
