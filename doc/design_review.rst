@@ -293,7 +293,7 @@ Release 1.1: the SATURATED flag
 Release 1.1 adds STATUS bit 5, SATURATED, as a functional ECO on the
 release 1.0 database. Before the patch was final, the change was reviewed
 against the requirements, the plan and the interface specification in the
-same way, and the rows below are its faults. The run sat-2 is the ECO of the
+same way, and the rows below are its faults. The run sat-3 is the ECO of the
 working build, and release-1.1 is ``make signoff`` from a clean clone (run
 record Release 1.1: the SATURATED ECO).
 
@@ -319,7 +319,7 @@ record Release 1.1: the SATURATED ECO).
        (``eco_clock_leaf`` in ``flow/lib/eco_patch.tcl``).
      - Bench run ``saturation`` on the final netlist (sign-off check
        ``gatesim``); the ECO's log names each leaf.
-     - closed (sat-2)
+     - closed (sat-3)
    * - S2
      - The interface specification did not give bit 5, when it sets, its
        latency, a clip meeting a W1C, or a W1C replayed after
@@ -360,7 +360,7 @@ record Release 1.1: the SATURATED ECO).
        ``acc_valid``, so ``acc_valid`` is high exactly in the load cycle
        and falls after it. Equivalence proves the ECO netlist against the
        resynthesised patched RTL.
-     - Sign-off check ``equiv`` (sat-2).
+     - Sign-off check ``equiv`` (sat-3).
      - closed
    * - S6
      - The nearest chain to ``saturated`` can be chain 7 of ``cfg_clk``, and
@@ -378,7 +378,7 @@ record Release 1.1: the SATURATED ECO).
        cones are copied. Each copy is placed among the registers it reads,
        and a net over the fanout limit gets a buffer that takes the new
        loads and the base load with the most setup slack.
-     - Sign-off checks ``electrical`` and ``slack`` (sat-2).
+     - Sign-off checks ``electrical`` and ``slack`` (sat-3).
      - closed
    * - S8
      - The change did not say where the new flops' asynchronous RESET_B

@@ -131,9 +131,10 @@ Module                 Instantiated in      Contents
 ``chn_prefix_add``     ``chn_accum``        40-bit Kogge-Stone adder, written
                                             out
 ``chn_round_sat``      ``chn_engine``       Round half to even at bit 15,
-                                            saturate to 16 bits
+                                            saturate to 16 bits, flag a clip
 ``chn_regfile``        ``campbellite_chn``  Registers, START and STOP,
-                                            coefficient access requests
+                                            coefficient access requests,
+                                            sticky ERROR and SATURATED
 ``chn_plan_seq``       ``chn_regfile``      Frame counter, pending switch,
                                             active plan, SWITCHED_AT
 ``chn_reg_port_cfg``   ``campbellite_chn``  ``cfg_clk`` side of the port, which
@@ -374,6 +375,15 @@ Clock gates sit on each register group with an idle phase: the masking
 lanes, the gather and coefficient registers, write-back, FIFO storage and the
 register file. Each is a ``chn_clock_gate`` whose test enable is
 ``scan_en``.
+
+Release 1.1 adds two single flops on the ungated ``clk``: ``clipped`` at
+the write-back, which takes the eight rounding stages' clips under their
+write-back enables, and the sticky ``saturated`` in the register file. A
+flop on a gated leaf would miss a clip that comes between its enables, and
+two single flops have no idle group to gate. They were added by an ECO on
+release 1.0's placed and routed block (run record Release 1.1: the
+SATURATED ECO), so they sit where free sites were, among the registers
+they read.
 
 Clock trees
 -----------

@@ -127,7 +127,7 @@ check-views-damaged: $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).lef $(LIB_SLOW) $(L
 .PHONY: integration-figures
 integration-figures: $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).gds $(LIB_SLOW) $(LIB_TYP) $(LIB_FAST) $(PORT_TABLES)
 	$(PYTHON_EXE) scripts/integration_figures.py --design $(DESIGN) --setup $(BLOCK_DIR)/setup.tcl --build $(OUT) \
-		--signoff $(SIGNOFF_OUT)/$(DESIGN) --limits signoff/$(DESIGN).limits.toml | tee $(REPORTS)/integration_figures.txt; \
+		--signoff $(SIGNOFF_OUT)/$(SIGNOFF_NAME) --limits signoff/$(DESIGN).limits.toml | tee $(REPORTS)/integration_figures.txt; \
 		exit $${PIPESTATUS[0]}
 
 # clock tree at each corner
@@ -163,7 +163,8 @@ clock-tree-damaged:
 
 # throughput of the workload run in the sign-off bench
 SIGNOFF_OUT ?= build/signoff
-WORKLOAD_LOG ?= $(SIGNOFF_OUT)/$(DESIGN)/bench/run.test=workload.log
+SIGNOFF_NAME ?= $(DESIGN)
+WORKLOAD_LOG ?= $(SIGNOFF_OUT)/$(SIGNOFF_NAME)/bench/run.test=workload.log
 THROUGHPUT = python3 scripts/throughput.py --lanes $(LANES) --clock-ps $(CLOCK_PS)
 
 throughput:
@@ -213,7 +214,7 @@ signoff:
 	$(call signoff_item,sat-check-views,$(MAKE) ECO=saturation_flag check-views)
 	$(call signoff_item,sat-signoff,signoff run signoff/$(DESIGN)_sat.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$(DESIGN)_sat)
 	$(call signoff_item,sat-clock-tree,$(MAKE) ECO=saturation_flag clock-tree)
-	$(call signoff_item,sat-throughput,$(MAKE) ECO=saturation_flag throughput WORKLOAD_LOG=$(SIGNOFF_OUT)/$(DESIGN)_sat/bench/run.test=workload.log)
+	$(call signoff_item,sat-throughput,$(MAKE) ECO=saturation_flag throughput)
 	$(call signoff_item,sat-utilization,$(MAKE) ECO=saturation_flag utilization)
 	$(call signoff_item,sat-scan-sim,$(MAKE) ECO=saturation_flag scan-sim SCAN_SIM_INPUT=$(ECO_FINAL))
 	$(call signoff_item,sat-four-state-sim,$(MAKE) ECO=saturation_flag four-state-sim)

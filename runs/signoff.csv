@@ -18,3 +18,22 @@ campbellite_chn,setup_slack_ns,0.14111
 campbellite_chn,synth_cells,32446
 campbellite_chn,timed_endpoints,17921
 campbellite_chn,wire_length_um,1.86562e+06
+campbellite_chn_sat,bench_cycles,30511
+campbellite_chn_sat,bench_cycles_per_input,32
+campbellite_chn_sat,bench_cycles_per_output,16
+campbellite_chn_sat,bench_lanes,8
+campbellite_chn_sat,cell_area_um2,599008
+campbellite_chn_sat,core_area_um2,1.7939e+06
+campbellite_chn_sat,die_area_um2,1.85482e+06
+campbellite_chn_sat,excepted_endpoints,1888
+campbellite_chn_sat,exceptions,20
+campbellite_chn_sat,hold_slack_ns,0.032477
+campbellite_chn_sat,input_interval_lanes,256
+campbellite_chn_sat,max_delays_ns,67.518
+campbellite_chn_sat,output_interval_lanes,128
+campbellite_chn_sat,period_ns,7.518
+campbellite_chn_sat,power_mw,40.1486
+campbellite_chn_sat,setup_slack_ns,0.13487
+campbellite_chn_sat,synth_cells,32646
+campbellite_chn_sat,timed_endpoints,17930
+campbellite_chn_sat,wire_length_um,1.88505e+06
