@@ -9,11 +9,18 @@ register port for the host. Its behaviour at the ports and registers is
 specified in the Campbellite-CHN interface, and its construction in the
 Campbellite-CHN plan.
 
-Figures are marked with the run that made them. Route-9 is ``make
-signoff`` from a clean clone of commit ``974d732``, the signed-off block of
-release 1.0 (the run record Closure of the column floorplan). ``make integration-figures`` prints every figure of these notes
-from a build folder (``BUILD``, by default ``build/flow``) and its sign-off
-folder (``SIGNOFF_OUT``, by default ``build/signoff``).
+These notes describe release 1.1, which adds STATUS bit 5, SATURATED, to
+release 1.0 by an ECO on its placed and routed database. The ports, the
+outline, the pins and the placement of every release 1.0 cell are
+unchanged, so a chip that has placed release 1.0 takes release 1.1's views
+in its place. Figures are marked with the run that made them.
+Release-1.1 is ``make signoff`` from a clean clone, the ECO's database
+(the run record Release 1.1: the SATURATED ECO). Release 1.1 is not signed
+off: the ``record`` item of each configuration stands in
+``signoff/pending``, for the reason given there.
+``make ECO=saturation_flag integration-figures`` prints every figure of
+these notes from the ECO's build folder (``build/eco/saturation_flag/flow``)
+and its sign-off folder (``build/signoff/campbellite_chn_sat``).
 
 Outline and placement
 ---------------------
@@ -57,7 +64,7 @@ Keep-out
 On the outer edges the block's rows stop 10 um inside the outline, so the
 chip's cells may be placed up to the outline. Along the two notch edges the
 rows run up to the edge itself, and the wells of the last cells can reach
-past it: nothing in the notch (route-9). The down-converter's
+past it: nothing in the notch (release-1.1). The down-converter's
 own wells must keep the kit's NWell spacing between different nets (NW.b1,
 1.8 um) from the block's, so its cells stay at least 1.8 um plus that reach
 away from the notch edges. The chip's wires may run up to every edge on
@@ -84,30 +91,30 @@ that the chip can check the antenna ratio of the wire it adds.
      - Metal2
      - ``s_axis_tdata[31:0]``, ``s_axis_tvalid``, ``s_axis_tready``
        (34 pins)
-     - 34 pins on Metal2 from 1011.84 to 1210.08 um (route-9)
+     - 34 pins on Metal2 from 1011.84 to 1210.08 um (release-1.1)
    * - West
      - Metal3
      - ``m_axis_tdata[31:0]``, ``m_axis_tdest[2:0]``, ``m_axis_tvalid``,
        ``m_axis_tready`` (37 pins)
-     - 37 pins on Metal3 from 840.00 to 947.94 um (route-9)
+     - 37 pins on Metal3 from 840.00 to 947.94 um (release-1.1)
    * - South
      - Metal2
      - ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
        (18 pins)
-     - 18 pins on Metal2 from 1150.08 to 1184.16 um (route-9)
+     - 18 pins on Metal2 from 1150.08 to 1184.16 um (release-1.1)
    * - South
      - Metal2
      - ``clk``, ``rst_n``
-     - 2 pins on Metal2 from 1210.08 to 1218.24 um (route-9)
+     - 2 pins on Metal2 from 1210.08 to 1218.24 um (release-1.1)
    * - South
      - Metal2
      - ``cfg_clk``, ``cfg_rst_n``
-     - 2 pins on Metal2 from 1225.92 to 1234.08 um (route-9)
+     - 2 pins on Metal2 from 1225.92 to 1234.08 um (release-1.1)
    * - South
      - Metal2
      - ``reg_req``, ``reg_we``, ``reg_addr[15:0]``, ``reg_wdata[31:0]``,
        ``reg_ack``, ``reg_rdata[31:0]`` (83 pins)
-     - 83 pins on Metal2 from 1245.12 to 1490.88 um (route-9)
+     - 83 pins on Metal2 from 1245.12 to 1490.88 um (release-1.1)
    * - Whole L
      - TopMetal1
      - ``VDD``, ``VSS``
@@ -118,7 +125,7 @@ Power
 
 ``VDD`` and ``VSS`` are vertical TopMetal1 straps, 2.2 um wide at a pitch
 of 75.6 um per rail, which are both the block's grid and its supply pins.
-Route-9 has 22 straps of each rail. Their number follows from the outline
+Release-1.1 has 22 straps of each rail. Their number follows from the outline
 and the pitch alone. The chip's grid on TopMetal2 runs across them and
 connects with TopVia2. Inside the block the cell rails on Metal1 connect
 straight up to the straps, and each SRAM has its own Metal5 straps.
@@ -137,13 +144,13 @@ power of the sustained workload, and the chip's grid may use the rest of the
      - ``VDD``
      - ``VSS``
    * - Block's own drop
-     - 1.35 mV (0.11%) at 1.2 V, 34.6 mV left to the chip's grid of 36 mV (route-9)
-     - 1.66 mV (0.14%) at 1.2 V, 34.3 mV left to the chip's grid of 36 mV (route-9)
+     - 1.36 mV (0.11%) at 1.2 V, 34.6 mV left to the chip's grid of 36 mV (release-1.1)
+     - 1.62 mV (0.14%) at 1.2 V, 34.4 mV left to the chip's grid of 36 mV (release-1.1)
    * - Left to the chip's grid
      - 36 mV less the block's drop, printed with it
      - 36 mV less the block's drop, printed with it
 
-Power on the sustained workload at the typical corner is 40.1 mW (route-9) per copy and 160.3 mW (route-9) for the four copies. The chip's grid must carry four times one
+Power on the sustained workload at the typical corner is 40.2 mW (release-1.1) per copy and 160.8 mW (release-1.1) for the four copies. The chip's grid must carry four times one
 copy's current, and the copies share its drop where their feeds overlap.
 
 Clocks and resets
@@ -184,20 +191,20 @@ on the extracted parasitics of each corner.
      - Typical
      - Fast
    * - ``clk``
-     - mean 2.538 ns, 2.313 to 2.764 ns over 4075 sinks, spread 0.452 ns (route-9)
-     - mean 1.558 ns, 1.417 to 1.759 ns over 4075 sinks, spread 0.342 ns (route-9)
-     - mean 1.010 ns, 0.915 to 1.179 ns over 4075 sinks, spread 0.264 ns (route-9)
+     - mean 2.519 ns, 2.252 to 2.645 ns over 4077 sinks, spread 0.393 ns (release-1.1)
+     - mean 1.548 ns, 1.393 to 1.675 ns over 4077 sinks, spread 0.282 ns (release-1.1)
+     - mean 1.006 ns, 0.906 to 1.119 ns over 4077 sinks, spread 0.213 ns (release-1.1)
    * - ``cfg_clk``
-     - mean 0.554 ns, 0.550 to 0.559 ns over 90 sinks, spread 0.008 ns (route-9)
-     - mean 0.341 ns, 0.337 to 0.345 ns over 90 sinks, spread 0.008 ns (route-9)
-     - mean 0.219 ns, 0.215 to 0.223 ns over 90 sinks, spread 0.008 ns (route-9)
+     - mean 0.560 ns, 0.555 to 0.566 ns over 90 sinks, spread 0.011 ns (release-1.1)
+     - mean 0.345 ns, 0.339 to 0.351 ns over 90 sinks, spread 0.011 ns (release-1.1)
+     - mean 0.221 ns, 0.215 to 0.227 ns over 90 sinks, spread 0.012 ns (release-1.1)
 
 The Liberty views give the same insertion delay as ``min_clock_tree_path``
 and ``max_clock_tree_path`` arcs on ``clk`` and ``cfg_clk``, without the
 derates (keys ``view.CORNER.insertion.CLOCK``). The chip's clock tree should
 balance the block to its mean arrival, because the port budgets below count
 from it. The spread of ``clk`` is within our own bar of 0.5 ns at every
-corner in route-9 (0.452 ns at slow).
+corner in release-1.1 (0.393 ns at slow).
 
 ``rst_n`` must stay low for at least four ``clk`` cycles with ``clk``
 running, and ``cfg_rst_n`` for at least four ``cfg_clk`` cycles with
@@ -241,8 +248,8 @@ The chip must read the views as follows:
 
 ``make check-views`` times the final netlist flat in OpenSTA with each
 corner's SPEF and holds every setup, hold and clock-to-output of the views
-to it within 20 ps. In route-9 the worst difference was 4.1 ps at slow,
-4.1 ps at typical and 3.9 ps at fast, over 680 figures at each corner.
+to it within 20 ps. In release-1.1 the worst difference was 3.7 ps at slow,
+3.8 ps at typical and 3.6 ps at fast, over 680 figures at each corner.
 
 The block was closed against the port budgets below. A budget is the part
 of the period that the chip may use outside the block, counted from the
@@ -302,8 +309,8 @@ at the block's ``clk`` pin, together with the block's registers, has 2.8 ns
 from its clock edge to the pins, clock-to-output and wire included. The
 worst setup, hold and clock-to-output of each interface in the views are
 printed under the keys ``view.CORNER.INTERFACE.CHECK``, for the stream input
-at slow -0.425 ns at s_axis_tvalid to clk (route-9) and
-1.425 ns at s_axis_tvalid to clk (route-9), both against
+at slow -0.446 ns at s_axis_tvalid to clk (release-1.1) and
+1.421 ns at s_axis_tvalid to clk (release-1.1), both against
 the ``clk`` edge at the pin.
 
 The SDC that the block was signed off with is written to the views for
@@ -356,11 +363,12 @@ tied off inside the block, so the chip cannot run a memory test on them.
 =====  ===========  ======
 Chain  Clock        Flops
 =====  ===========  ======
-0-6    ``clk``      581
+0-1    ``clk``      582
+2-6    ``clk``      581
 7      ``cfg_clk``  90
 =====  ===========  ======
 
-The lengths come from ``make scan-sim`` on route-9, which shifted a walking
+The lengths come from ``make scan-sim`` on release-1.1, which shifted a walking
 one and a PRBS-15 pattern through every chain at 40 ns.
 
 .. list-table::
@@ -423,6 +431,6 @@ Views
 
 ``make check-views`` checks the LEF and GDS against the settings of the
 block and the Liberty views against each other and against the flat block.
-In route-9 every check passed. The rows stop one site short of the
+In release-1.1 every check passed. The rows stop one site short of the
 notch's west edge, so no well reaches into it, and the boundary layer 189/4
 is drawn as the L.

@@ -162,13 +162,13 @@ The database makes no difference, and neither does the number of corners for the
 
 The second step is the late derate (0.452 x 1.05 = 0.475). It makes the ECO figure a derated one, which is not what the bar measures. The two-corner trap does show in the clock-tree read: with both corners loaded, arrival_min_rise comes from the fast corner, and the read falls to 0.362 or 0.368 ns. signoff_clock_tree.tcl avoids it by loading one corner per session.
 
-The first step is a fault in the ECO's parasitics. adjust_rc scales the parasitics by the ratio of the new factor to the last factor given in the session, not by the new factor itself. The ECO extracts slow (x1.12) and then fast (x0.88) in one session, and does so again every round. So every fast SPEF gets 0.88/1.12 = 0.786 of nominal capacitance. Every slow SPEF after the first gets 1.12/0.88 = 1.273, which is 13.6% heavier than sign-off's slow extraction. The total capacitance of net *1 in each file shows it (the typical view, at x1.0, has 0.000650978 pF):
+The first step is a fault in the ECO's parasitics. adjust_rc scales the parasitics by the ratio of the new factor to the last factor given in the session, not by the new factor itself. The ECO extracts slow (x1.12) and then fast (x0.88) in one session, and does so again every round. So every fast SPEF gets 0.88/1.12 = 0.786 of nominal capacitance. Every slow SPEF after the first gets 1.12/0.88 = 1.273, which is 13.6% heavier than sign-off's slow extraction. The total capacitance of net ``*1`` in each file shows it (the typical view, at x1.0, has 0.000650978 pF):
 
 .. list-table::
    :header-rows: 1
 
    * - SPEF
-     - net *1 (pF)
+     - net ``*1`` (pF)
      - ratio to nominal
    * - views slow (own session)
      - 0.000729096

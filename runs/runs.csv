@@ -20,3 +20,8 @@ route-8-signoff,uncommitted,signoff,1668x1112,8,38143,595279,60.9,0.141,0.000,0.
 route-9-grt,974d732,grt,1668x1112,8,,,,-0.023,-0.023,,0,,1154,18844,runs/closure.rst
 route-9-signoff,974d732,signoff,1668x1112,8,38143,595279,60.9,0.141,0.000,0.035,0,0,1269,20722,runs/closure.rst
 route-10-signoff,518a724,signoff,1668x1112,8,38143,595279,60.9,0.141,0.000,0.035,0,0,1269,20722,runs/release.rst
+sat-1-eco,uncommitted,eco,1668x1112,8,38610,,,-1.196,,0.032,,0,1290,,runs/eco_saturation_flag.rst
+sat-2-signoff,uncommitted,signoff,1668x1112,8,38589,599008,,0.135,0.000,0.032,,9673,1269,20722,runs/eco_saturation_flag.rst
+sat-3-signoff,uncommitted,signoff,1668x1112,8,38589,599008,61.3,0.135,0.000,0.032,0,0,1269,20722,runs/eco_saturation_flag.rst
+release-1.1-base,2417e90,signoff,1668x1112,8,38206,596112,61.0,0.191,0.000,0.080,0,0,1286,21000,runs/eco_saturation_flag.rst
+release-1.1-signoff,4566983,signoff,1668x1112,8,38652,599841,61.4,0.189,0.000,0.078,0,0,1286,21000,runs/eco_saturation_flag.rst

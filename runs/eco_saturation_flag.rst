@@ -1,0 +1,263 @@
+Release 1.1: the SATURATED ECO
+==============================
+
+Release 1.1 adds STATUS bit 5, SATURATED, to the signed-off release 1.0
+block. The change came after the chip had placed the block, so it is made
+the way a placed block takes a late change: as a functional ECO on release
+1.0's final database, with release 1.0's RTL, constraints, block scripts and
+sign-off record left as they are. ``make`` still rebuilds release 1.0, and
+``make ECO=saturation_flag finish`` builds release 1.1 on top of it.
+
+The change
+----------
+
+The flag is set when any rounding stage of the write-back limits a result
+that is written, and cleared by a write of 1 or by ``rst_n``. The
+interface specification, section Saturation flag, gives the rules. In the
+RTL patch (``eco/saturation_flag/rtl.patch``) each ``chn_round_sat`` gains a
+``clipped`` output, the write-back ORs the eight stages under their own
+write-back enables into a new register ``clipped``, and the register file
+keeps the sticky ``saturated`` register beside ERROR and reads it in bit 5.
+The review of the change (design review, rows S1 to S8) found that the first
+patch counted a sum that rounds onto -32768 as a clip, where the model does
+not, and the patch was fixed before the ECO ran.
+
+The model, bench, case and four-state patches go with it. The model reports
+the first channel sample that follows a clip, the new bench run
+``saturation`` drives each of ``ya``, ``yc``, ``lo`` and ``hi`` into
+clipping on purpose, and every STATUS check of the other runs expects bit 5
+from the model. The three ``lmix`` runs are one run (``+test=lmix``) in
+release 1.1, because sign-off allows twelve runs and ``saturation`` is the
+thirteenth.
+
+ECO plan
+--------
+
+No tool computes a functional patch, so the ECO copies logic from the
+patched RTL's own synthesis:
+
+#. ``make ECO=saturation_flag`` copies ``rtl/``, ``model/``, ``tb/`` and
+   ``tests/`` under ``build/eco/saturation_flag/source``, applies the patches,
+   and synthesises the patched RTL with release 1.0's script. Registers keep
+   their names there, so this netlist is also the reference of ``equiv``.
+#. ``scripts/eco_cones.py`` takes the fan-in cones of the two new registers
+   from that netlist, down to registers and ports, leaving out ABC's buffers
+   as the floorplan stage does: 396 cells.
+#. ``eco/saturation_flag/eco.tcl`` opens release 1.0's ``6_final.odb`` and
+   joins each cone's leaves to the registers of the same name. The read
+   data bit 5 gets seven gates that OR ``acc_valid``, the address 0x0002 and
+   ``saturated`` into the data input of ``core_rdata[5]``, because the old
+   read mux has no named net to cut (``acc_valid`` is high exactly in the
+   cycle in which ``core_rdata`` loads for a control register, and ``equiv``
+   proves the result).
+#. The new cells start at the mean place of the cells they connect to and
+   are legalised with every other cell locked. Each new flop is a scan flop
+   on the nearest ungated ``clk`` leaf with room under the fanout limit of
+   8, and goes into a chain of its own ahead of the nearest ``clk`` flop.
+#. Global route marks the nets of new cells, their old wires are removed,
+   and the detailed router routes them beside the kept wires.
+#. Each round writes its database and extracts it in a session of its own
+   (``flow/lib/eco_extract.tcl``), since extraction drops the router's
+   patches from every wire that it reads. Timing repair would resize or
+   move base cells, so the ECO mends its own nets: a net over the fanout
+   limit gets a buffer that takes the new loads and the base load with the
+   most setup slack, a new cell that drives a slew or capacitance violation
+   is sized up, and each endpoint of the new logic gets a delay cell while
+   its hold slack at fast is under 0.1 ns.
+
+The bounds of ``signoff/campbellite_chn_sat.toml`` were set from this plan
+before the first run. Cells: 396 of the cones, two flops and their two
+ties, seven read gates, and 25% on top for repair, so at most 510. Moved
+cells: none. Rerouted nets: the cones' own nets, the 320 register outputs
+that they read and the chain and clock nets come to about 750, and as many
+again for neighbours that the router moves, so at most 1,500.
+
+Runs
+----
+
+sat-1 inserted a delay cell at every new endpoint in every round and ended
+at -1.196 ns of setup. The timer's path slack is in seconds, and the script
+compared it with a margin in nanoseconds. It now converts with
+``sta::time_sta_ui``.
+
+sat-2 met timing, but sign-off failed two checks:
+
+.. code-block:: text
+
+   FAIL  electrical   18 of 19 items passed
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_n
+   FAIL  routing      5 of 10 items passed
+           fail rules/Min_Area/Metal2: 8197 in .../routing/violations.txt ...
+           note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+The cone reads ``rst_n`` through the reset bypass for scan, and the script
+took the port's net, since the port also drives an antenna diode and so had
+two loads. It now reads behind the port's own buffer, and stops if a port
+has none. The database was written after the round's extraction, which had
+dropped the patches of every wire, the base's as well. Each round's
+extraction now runs in a session of its own on the written database.
+
+sat-3, the working build, then passed every check of
+``signoff/campbellite_chn_sat.toml``, and its ``--record`` run wrote the
+figures to ``runs/signoff.csv``. sat-4 ran the ECO again after a change to
+its violation parser and gave the same summary. Its ECO log:
+
+.. code-block:: text
+
+   cells of the copied cones: 400
+   u_engine.u_writeback.clipped$_SDFF_PN0_: clock clknet_leaf_235_clk_regs, scan chain scan_out[0] ahead of u_engine.u_addr_gen.input_phase\[7\]\[0\]$_DFFE_PP_
+   u_regfile.saturated$_SDFFE_PN0P_: clock clknet_6_44_0_clk_regs, scan chain scan_out[1] ahead of u_reg_port_core.acc_addr\[2\]$_DFFE_PP_
+   total displacement       1988.4 u
+   max displacement           17.9 u
+   round 1: 39 cells added, 0 new cells sized up
+
+and its summary (``reports/eco/eco_summary.txt``):
+
+.. code-block:: text
+
+   round    setup_wns   hold_wns   eco_hold     slew      cap   fanout    added
+   1            0.135      0.032      0.150        0        0       39      407
+   2            0.135      0.032      0.149        0        0        0      446
+   cells added: 446
+   base cells moved: 0
+   base cells resized: 0
+   base cells removed: 0
+   nets routed again: 785
+   router DRC violations: 0
+
+Round 1 found 39 register outputs over the fanout limit of 8, each a base
+net with 8 loads that the cones had given one or two more. Its buffers
+brought every limit back and left setup where it was. The detailed router
+ended each pass with 0 violations (1,202 after its first iteration on the
+first pass).
+
+Before and after
+----------------
+
+Run release-1.1 built release 1.0 and the ECO from a clean clone. Both
+columns are its sign-off figures, release 1.0 as its clean checkout built it
+and release 1.1 on top of it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Setup slack at slow (ns)
+     - +0.191
+     - +0.189
+   * - Hold slack at fast (ns)
+     - +0.080
+     - +0.078
+   * - Placed cells
+     - 38,206
+     - 38,652
+   * - Cell area (um2)
+     - 596,112
+     - 599,841
+   * - Registers
+     - 4,157
+     - 4,159
+   * - Wire (m)
+     - 1.870
+     - 1.889
+   * - Timed endpoints
+     - 17,927
+     - 17,936
+   * - Endpoints under exceptions
+     - 1,894
+     - 1,900
+   * - clk spread at slow, typical, fast (ns)
+     - 0.395, 0.283, 0.213
+     - 0.393, 0.282, 0.213
+   * - Utilisation, final
+     - 61.0%
+     - 61.4%
+   * - Power on the workload, typical (mW)
+     - 40.1
+     - 40.2
+   * - Worst IR drop (mV)
+     - 1.62
+     - 1.62
+   * - Scan chains (clk, clk, then five clk, cfg_clk)
+     - 581 each, 90
+     - 582, 582, 581, 90
+   * - Router and DRC violations
+     - 0
+     - 0
+
+The ECO's own figures in that run were those of sat-3 on its own base:
+446 cells added, none of the base moved, removed or resized, 785 nets
+routed again by the script and 1,045 counted by sign-off's ``frozen``
+check, which also counts the neighbours that the detailed router moved.
+The setup and hold slacks moved by 2 ps, on the same worst paths as
+release 1.0 (``m_axis_tready`` to ``u_stream_out.out_free[2]`` and
+``u_engine.u_addr_gen.mask_addr[3]`` to ``u_engine.u_preadd.mask_operand[17]``).
+
+Clean checkout
+--------------
+
+Run release-1.1 is ``make signoff`` in a clean clone of ``2417e90``, with
+``build`` a link to an empty folder and 8 threads. Before its ECO items
+started, the clone was brought to ``4566983``, which adds the ECO's
+sign-off record and gives the ECO script one parser for its violation
+counts. The base items ran on files that the two commits share. It took 100
+minutes and ended:
+
+.. code-block:: text
+
+   signoff verdict: SIGNOFF FAIL campbellite_chn (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+   signoff verdict: SIGNOFF FAIL campbellite_chn_sat (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+   make signoff: 16 passed, 0 open, 2 failed
+
+with these lines from ``record``:
+
+.. code-block:: text
+
+   FAIL  record       20 of 21 items passed, 0 s
+           fail excepted_endpoints: 1894, recorded as 1882 (within 0.02)
+   FAIL  record       20 of 21 items passed, 0 s
+           fail excepted_endpoints: 1900, recorded as 1888 (within 0.02)
+
+The tree stage of this run took the other of the two databases that
+``optimize_mirroring`` gives from the same input (``HPWL after 1574398.5 u``,
+where route-9 and sat-3's base had 1574398.7), as a second clean clone
+started beside it did too. The layout differs from route-9's from there on,
+so 12 more endpoints lie under timing exceptions. Every other figure of
+both records is within its bound, and every other check passed. Release
+1.0's record is left as it is, and the two ``record`` items are listed in
+``signoff/pending``. With the list in place, ``signoff
+run`` again on the same build ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN campbellite_chn (not signed off): 29 passed; open: record; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF OPEN campbellite_chn_sat (not signed off): 30 passed; open: record; not applicable: rebuilt, levels, faults
+
+So release 1.1 is not signed off, by that one item in each configuration.
+Excerpts of the run are in ``runs/excerpts/release_1_1/``: the worst paths
+of the ECO's sign-off (written by ``scripts/report_excerpts.py``) and the
+ECO's summary (``reports/eco/eco_summary.txt``).
+
+The ECO ran on that other database as it ran on route-9's: the same 446
+cells, 39 fanout buffers, two rounds and no base cell moved. It finds
+everything by name, so it does not depend on the tree stage's outcome.
+
+
+What failed or was not checked
+------------------------------
+
+- The new logic's setup paths have several nanoseconds of slack, but the
+  ECO does not report them apart from the whole block's worst path.
+- The cones add a load to 320 accumulator and write-back register outputs.
+  Repair of those nets is limited to the fanout buffers, and sign-off's
+  slew, capacitance and timing checks are what hold them.
+- The collision trials of the ``saturation`` run rely on a STATUS read and
+  write raised on the same ``cfg_clk`` edge being performed in the same
+  ``clk`` cycle, which holds for this design and its clock periods. Clip
+  trials are at level one; clips at levels two and three are reached only
+  by the ``saturate`` and ``roundup`` cases.
+- The ECO script repeats a few lines of release 1.0's ECO and finish
+  scripts (the violation count and the writing of the results), which stay
+  as they are because release 1.0 is frozen.
