@@ -183,6 +183,15 @@ $(REPORTS)/3_place.png: $(OUT)/3_place.odb $(FLOW_LIB)/picture.tcl
 clean:
 	rm -rf $(OUT)
 
+# Repeatability: one stage REPEAT_COUNT times from the input database in
+# REPEAT_FROM, each run in a folder of its own under REPEAT_OUT, with the
+# output hashes in REPEAT_OUT/hashes.txt (scripts/repeat_stage.sh).
+REPEAT_FROM ?= $(OUT)
+REPEAT_OUT ?= build/repeat
+REPEAT_COUNT ?= 6
+repeat-%: FORCE
+	scripts/repeat_stage.sh $* $(REPEAT_FROM) $(REPEAT_OUT)/$* $(REPEAT_COUNT)
+
 # project test command, as CI runs it
 .PHONY: test
 test:

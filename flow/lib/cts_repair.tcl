@@ -23,7 +23,8 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin -verbose
 detailed_placement
-optimize_mirroring
+# No optimize_mirroring: the installed build visits nets of equal wirelength
+# in heap-address order, so one input can give two databases (tool fault).
 check_placement -verbose
 
 # reports

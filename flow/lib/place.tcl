@@ -166,7 +166,8 @@ read_constraints $sdc_func
 estimate_parasitics -placement
 repair_design
 detailed_placement
-optimize_mirroring
+# No optimize_mirroring: the installed build visits nets of equal wirelength
+# in heap-address order, so one input can give two databases (tool fault).
 check_placement -verbose
 global_connect
 
