@@ -123,6 +123,27 @@ check-views-damaged: $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).lef $(LIB_SLOW) $(L
 	tail -n 2 $(DAMAGED)/cut_table_check.txt
 	grep -q "cut_table.txt: unread line" $(DAMAGED)/cut_table_check.txt
 
+# LEF and Liberty against an earlier release's views (OLD_VIEWS). Outline,
+# pins and obstructions must be the same; what moved in Liberty is listed.
+.PHONY: compare-views compare-views-damaged
+OLD_VIEWS ?=
+COMPARE_VIEWS = python3 scripts/compare_views.py --design $(DESIGN) --old $(OLD_VIEWS)
+
+compare-views: $(VIEWS)/$(DESIGN).lef $(LIB_SLOW) $(LIB_TYP) $(LIB_FAST)
+	@test -n "$(OLD_VIEWS)" || { echo "compare-views: OLD_VIEWS is not set"; exit 1; }
+	@mkdir -p $(REPORTS)
+	$(COMPARE_VIEWS) --new $(VIEWS) --out $(REPORTS)/compare_views.txt
+
+compare-views-damaged: $(VIEWS)/$(DESIGN).lef $(LIB_SLOW) $(LIB_TYP) $(LIB_FAST)
+	@test -n "$(OLD_VIEWS)" || { echo "compare-views-damaged: OLD_VIEWS is not set"; exit 1; }
+	@mkdir -p $(DAMAGED)/moved_pin
+	cp $(LIB_SLOW) $(LIB_TYP) $(LIB_FAST) $(DAMAGED)/moved_pin/
+	sed '/PIN s_axis_tvalid/,/END s_axis_tvalid/s/RECT [^;]*;/RECT 1300.000 1111.000 1300.200 1112.000 ;/' \
+		$(VIEWS)/$(DESIGN).lef > $(DAMAGED)/moved_pin/$(DESIGN).lef
+	! $(COMPARE_VIEWS) --new $(DAMAGED)/moved_pin > $(DAMAGED)/moved_pin.txt
+	tail -n 1 $(DAMAGED)/moved_pin.txt
+	grep -q "pin s_axis_tvalid differs" $(DAMAGED)/moved_pin.txt
+
 # figures of the integration notes, from this build and its sign-off run
 .PHONY: integration-figures
 integration-figures: $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).gds $(LIB_SLOW) $(LIB_TYP) $(LIB_FAST) $(PORT_TABLES)

@@ -184,9 +184,14 @@ proc clock_tree_roots {port} {
 # dict), nets with max_loads loads or more and nets beyond reach (um) are
 # passed over. Returns {net distance_um miss_ns}, where miss is how far the
 # estimate falls from the wanted arrival, or {} where none qualifies.
+# A net across a masking column from the buffer, or one over it, is passed
+# over too. Run rep-1 moved buffers onto such nets at global route, and once
+# detail-routed the new wires were up to 0.35 ns off the estimate, either
+# way, or were split again by the ECO behind one more buffer.
 proc nearest_tree_net {candidates x y wanted reach max_loads {skip {}}} {
     set wire_delay_per_um $::clock_wire_delay
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set columns [column_spans]
     set best {}
     set best_cost inf
     foreach candidate $candidates {
@@ -195,6 +200,7 @@ proc nearest_tree_net {candidates x y wanted reach max_loads {skip {}}} {
         set box [$net getTermBBox]
         set net_x [expr {([$box xMin] + [$box xMax]) / 2}]
         set net_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {[across_column $columns $net_x $net_y $x $y]} continue
         set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
         if {$distance > $reach} continue
         set cost [expr {abs($arrival + $distance * $wire_delay_per_um - $wanted) + $distance * $wire_delay_per_um}]
@@ -204,6 +210,20 @@ proc nearest_tree_net {candidates x y wanted reach max_loads {skip {}}} {
         }
     }
     return $best
+}
+
+proc across_column {columns ax ay bx by} {
+    foreach column $columns {
+        lassign $column left right top
+        if {$ay > $top || $by > $top} continue
+        if {($ax >= $left && $ax <= $right) || ($bx >= $left && $bx <= $right)} {
+            return 1
+        }
+        if {($ax < $left && $bx > $right) || ($ax > $right && $bx < $left)} {
+            return 1
+        }
+    }
+    return 0
 }
 
 # A place just outside a macro's halo, level with one of its pins, on the

@@ -107,50 +107,56 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set crossing_master [[ord::get_db] findMaster sg13g2_buf_8]
 set crossing_gap [expr {round(($macro_halo + 2) * $dbu)}]
 set crossings 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
-    set iterms [$net getITerms]
-    if {[llength $iterms] < 2 || [llength $iterms] > 32} continue
-    set driver ""
-    foreach iterm $iterms {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        }
-    }
-    if {$driver eq ""} continue
-    lassign [pin_point $driver] driver_x driver_y
-    foreach column $columns {
-        lassign $column left right bottom top
-        if {$driver_y > $top} continue
-        set far {}
-        set y_sum 0
+proc buffer_column_crossings {} {
+    global block columns crossing_master crossing_gap crossings
+    set added 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+        set iterms [$net getITerms]
+        if {[llength $iterms] < 2 || [llength $iterms] > 32} continue
+        set driver ""
         foreach iterm $iterms {
-            if {$iterm eq $driver} continue
-            lassign [pin_point $iterm] x y
-            if {$y > $top} continue
-            if {($driver_x <= $left && $x >= $right) || ($driver_x >= $right && $x <= $left)} {
-                lappend far $iterm
-                incr y_sum $y
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
             }
         }
-        if {![llength $far]} continue
-        set buffer [odb::dbInst_create $block $crossing_master crossing_$crossings]
-        set branch [odb::dbNet_create $block crossing_net_$crossings]
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $branch
-        foreach iterm $far {
-            $iterm disconnect
-            $iterm connect $branch
+        if {$driver eq "" || [string match crossing_* [[$driver getInst] getName]]} continue
+        lassign [pin_point $driver] driver_x driver_y
+        foreach column $columns {
+            lassign $column left right bottom top
+            if {$driver_y > $top} continue
+            set far {}
+            set y_sum 0
+            foreach iterm $iterms {
+                if {$iterm eq $driver} continue
+                lassign [pin_point $iterm] x y
+                if {$y > $top} continue
+                if {($driver_x <= $left && $x >= $right) || ($driver_x >= $right && $x <= $left)} {
+                    lappend far $iterm
+                    incr y_sum $y
+                }
+            }
+            if {![llength $far]} continue
+            set buffer [odb::dbInst_create $block $crossing_master crossing_$crossings]
+            set branch [odb::dbNet_create $block crossing_net_$crossings]
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $branch
+            foreach iterm $far {
+                $iterm disconnect
+                $iterm connect $branch
+            }
+            set x [expr {$driver_x <= $left ? $left - $crossing_gap - [$crossing_master getWidth] : $right + $crossing_gap}]
+            set y [expr {min(max($y_sum / [llength $far], $bottom), $top)}]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            incr crossings
+            incr added
+            break
         }
-        set x [expr {$driver_x <= $left ? $left - $crossing_gap - [$crossing_master getWidth] : $right + $crossing_gap}]
-        set y [expr {min(max($y_sum / [llength $far], $bottom), $top)}]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        incr crossings
-        break
     }
+    return $added
 }
-puts "nets across a column given a buffer: $crossings"
+puts "nets across a column given a buffer: [buffer_column_crossings]"
 
 # electrical repair and legalisation
 # Case analysis holds the test inputs constant, and repair_design leaves
@@ -165,6 +171,13 @@ read_constraints $sdc_func
 # behind its new buffers. A second pass catches them.
 estimate_parasitics -placement
 repair_design
+detailed_placement
+
+# Global placement leaves some cells over a column, and legalisation then
+# moves them to either side, so their nets cross it unbuffered. Route-9 had
+# 11 such nets, one of them an sg13g2_xnor2_1 driving 0.15 pF across the
+# column that later failed setup. They are buffered on the legal places.
+puts "nets across a column after legalisation given a buffer: [buffer_column_crossings]"
 detailed_placement
 # No optimize_mirroring: the installed build visits nets of equal wirelength
 # in heap-address order, so one input can give two databases (tool fault).
