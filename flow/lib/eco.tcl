@@ -155,10 +155,15 @@ proc clock_spread {} {
     expr {$high - $low}
 }
 
+# The balance at global route reads global-route parasitics, which do not
+# see how the detailed router takes a clock wire over a column. Each round
+# therefore balances the tree again on the last extraction, before repair.
 proc eco_round {stage_reports} {
     global layer_adjustments
     remove_fillers
     puts "SRAM inputs buffered: [buffer_sram_inputs]"
+    lassign [balance_clock_subtrees clk eco_balance 0.1 sg13g2_buf_2 0.13 300 8] moved chained
+    puts "clock subtrees moved: $moved, chain buffers: $chained"
     repair
     detailed_placement
     check_placement -verbose
