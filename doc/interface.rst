@@ -341,6 +341,15 @@ as ERROR does for a refused access. Writes with bit 5 clear leave it. START,
 STOP and the drain after STOP leave it unchanged, and results written
 during the drain count as any others.
 
+The port performs one access at a time, so a STATUS read and a STATUS write
+are never performed in the same ``clk`` cycle. Each STATUS access is
+performed in a single ``clk`` cycle, which depends only on when ``reg_req``
+was raised against the two clocks and not on whether the access reads or
+writes. A read and a write raised at the same point therefore meet a clip in
+the same cycle. For example, if a read raised at some point is the first to
+miss a clip (so it was performed in cycle ``t+1``), a write of 0x20 raised
+at the same point is performed in ``t+1`` too and leaves SATURATED set.
+
 ``rst_n`` clears SATURATED. A clip in the cycles around the assertion of
 ``rst_n`` can set it only until the reset reaches the ``clk`` domain, so it
 reads 0 after every ``rst_n``. The engine is stopped after a reset, so no
@@ -496,8 +505,11 @@ Requests that meet
        that cycle.
    * - ``m_axis_tready`` low for any time
      - No loss. Frames wait, then input stops.
-   * - A clip and a STATUS write of 1 to bit 5 in the same ``clk`` cycle
+   * - A STATUS write of 1 to bit 5 performed in the cycle in which a clip
+       sets SATURATED
      - SATURATED stays set
+   * - A STATUS read and a STATUS write in the same ``clk`` cycle
+     - Cannot occur, because the port performs one access at a time
    * - A STATUS read in the cycle in which SATURATED is set
      - Reads the old value, 0. The next read gives 1.
    * - A clip while STOP drains levels two and three

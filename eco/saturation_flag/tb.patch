@@ -1,6 +1,6 @@
 diff -ruN a/tb/campbellite_chn_tb.sv b/tb/campbellite_chn_tb.sv
---- a/tb/campbellite_chn_tb.sv	2026-12-23 15:04:32.220240937 +0000
-+++ b/tb/campbellite_chn_tb.sv	2026-12-23 15:04:32.357398927 +0000
+--- a/tb/campbellite_chn_tb.sv	2026-12-23 18:51:44.394241205 +0000
++++ b/tb/campbellite_chn_tb.sv	2026-12-23 19:47:21.206168556 +0000
 @@ -5,9 +5,15 @@
  
    localparam int MAX_INPUTS = 2048;
@@ -225,7 +225,7 @@ diff -ruN a/tb/campbellite_chn_tb.sv b/tb/campbellite_chn_tb.sv
      clear_error();
      set_input_limit(input_count);
      finish_stream(0);
-@@ -1626,6 +1728,244 @@
+@@ -1626,6 +1728,344 @@
      finish_stream(0);
    endtask
  
@@ -254,6 +254,15 @@ diff -ruN a/tb/campbellite_chn_tb.sv b/tb/campbellite_chn_tb.sv
 +    wait_clk(2 * frame_cycles);
 +  endtask
 +
++  // Where the last access of a trial met clk, in clk cycles counted from the
++  // edge that took the clip frame's last sample: the cycle in which reg_req
++  // rose, then the cycles of the next four rising edges of cfg_clk, which
++  // carry the request into the block and across to clk.
++  localparam int LAUNCH_EDGES = 5;
++
++  longint trial_launch [LAUNCH_EDGES];
++  real    trial_phase = 0.0;
++
 +  // The last sample of a frame with one lone clip goes in delay clk cycles
 +  // after an aligned edge, and a STATUS read, or a write of 1 to SATURATED,
 +  // is raised TRIAL_LEAD cfg_clk cycles after it. Returns bit 5 as the read
@@ -262,6 +271,7 @@ diff -ruN a/tb/campbellite_chn_tb.sv b/tb/campbellite_chn_tb.sv
 +    bit acked;
 +    logic [31:0] data;
 +    longint start;
++    longint taken;
 +
 +    pause_at_sample(4 * frame + 3);
 +    clear_saturated();
@@ -285,9 +295,23 @@ diff -ruN a/tb/campbellite_chn_tb.sv b/tb/campbellite_chn_tb.sv
 +        #0.5;
 +        in_limit = 4 * frame + 4;
 +      end
++      begin
++        wait (reg_req === 1'b1);
++        trial_phase = $realtime - clk_rise_time;
++        trial_launch[0] = clk_cycle;
++        for (int i = 1; i < LAUNCH_EDGES; i++) begin
++          @(posedge cfg_clk);
++          trial_launch[i] = clk_cycle;
++        end
++      end
 +    join
 +    wait_inputs(4 * frame + 4);
 +    wait_clk(2 * frame_cycles);
++
++    // in_cycle holds the count at the falling edge before the taking edge
++    taken = in_cycle[4 * frame + 3] + 1;
++    for (int i = 0; i < LAUNCH_EDGES; i++)
++      trial_launch[i] -= taken;
 +
 +    if (write) begin
 +      reg_read(REG_STATUS, data);
@@ -303,11 +327,13 @@ diff -ruN a/tb/campbellite_chn_tb.sv b/tb/campbellite_chn_tb.sv
 +    end
 +  endtask
 +
-+  // trial word: frame, kind (lone clip, clip by rounding up, rounding onto -32768), part, quantity
++  // trial word: engine frame, kind (lone clip, clip by rounding up, rounding
++  // onto -32768), part, level less one, quantity
 +  function automatic string source_name(input logic [31:0] word);
 +    string quantities [4] = '{"ya", "yc", "lo", "hi"};
 +    string kinds [4] = '{"", " rounding up", " rounding onto -32768", ""};
-+    return {quantities[word[1:0]], word[4] ? " of Q" : " of I", kinds[word[7:6]]};
++    return $sformatf("%s of %s at level %0d%s", quantities[word[1:0]], word[4] ? "Q" : "I", word[3:2] + 1,
++                     kinds[word[7:6]]);
 +  endfunction
 +
 +  // A sum that rounds up from -32768.5 onto -32768 is no clip.
@@ -332,6 +358,11 @@ diff -ruN a/tb/campbellite_chn_tb.sv b/tb/campbellite_chn_tb.sv
 +    bit seen;
 +    bit left;
 +    int checked;
++    int cycle;
++    longint read_launch [LAUNCH_EDGES];
++    longint last_raise;
++    longint setting_raise;
++    real read_phase;
 +
 +    name = source_name(trial_words[first]);
 +    used = 0;
@@ -357,13 +388,40 @@ diff -ruN a/tb/campbellite_chn_tb.sv b/tb/campbellite_chn_tb.sv
 +    end
 +    $display("lone clip of %s: the last read to see it is at delay %0d", name, early);
 +
++    // The read and the write at one delay must meet clk alike, so every edge
++    // that carries them falls in the same clk cycle, counted from the edge
++    // that takes the clip frame's last sample. One more delay moves that
++    // sample, and the clip, one cycle later. With the last read that sees the
++    // clip in cycle t+2, the write there is in t+2 as well and the next delay
++    // puts both in t+1, where the clip sets SATURATED.
 +    checked = 0;
++    last_raise = 0;
++    setting_raise = 0;
 +    for (int offset = -1; offset <= 2 && used + 1 < count; offset++) begin
 +      lone_clip_trial(trial_words[first + used][31:8], 1'b0, early + offset, seen);
++      read_launch = trial_launch;
++      read_phase = trial_phase;
 +      lone_clip_trial(trial_words[first + used + 1][31:8], 1'b1, early + offset, left);
 +      used += 2;
 +      checked++;
-+      $display("lone clip of %s at delay %0d: read %0d, after the write %0d", name, early + offset, seen, left);
++      cycle = 2 - offset;
++      if (cycle == 1)
++        setting_raise = trial_launch[0];
++      $display("%s, delay %0d: reg_req rises %0.2f ns into clk cycle %0d after the edge that takes the frame's last sample, cfg_clk rises in cycles %0d %0d %0d %0d, so the access is performed in cycle t+%0d: read %0d, after the write %0d",
++               name, early + offset, trial_phase, trial_launch[0], trial_launch[1], trial_launch[2],
++               trial_launch[3], trial_launch[4], cycle, seen, left);
++      for (int i = 0; i < LAUNCH_EDGES; i++) begin
++        if (read_launch[i] != trial_launch[i])
++          check_fail($sformatf("the read and the write at delay %0d meet clk in different cycles (edge %0d: %0d and %0d)",
++                               early + offset, i, read_launch[i], trial_launch[i]));
++      end
++      if (read_phase - trial_phase > 0.5 || trial_phase - read_phase > 0.5)
++        check_fail($sformatf("the read and the write at delay %0d are raised %0.2f and %0.2f ns into their clk cycles",
++                             early + offset, read_phase, trial_phase));
++      if (offset > -1 && trial_launch[0] != last_raise - 1)
++        check_fail($sformatf("delay %0d puts reg_req in cycle %0d after the frame's last sample, %0d after delay %0d",
++                             early + offset, trial_launch[0], last_raise, early + offset - 1));
++      last_raise = trial_launch[0];
 +      if (seen !== (offset <= 0))
 +        check_fail($sformatf("a read at delay %0d gives %0d, not as at the search", early + offset, seen));
 +      if (left === seen)
@@ -372,13 +430,39 @@ diff -ruN a/tb/campbellite_chn_tb.sv b/tb/campbellite_chn_tb.sv
 +    end
 +    if (late - early > 1 || checked < 4)
 +      check_fail($sformatf("%0d lone clips of %s are too few for the search", count, name));
++    else
++      $display("%s: a STATUS access whose reg_req rises in clk cycle %0d after the frame's last sample is performed in cycle t+1, where the clip sets SATURATED. A read there gives 0, and a write of 1 leaves the flag set.",
++               name, setting_raise);
++  endtask
++
++  // Trials come in groups of one source and kind. A long group of lone clips
++  // is searched for the collision, and a short one shows that its source sets
++  // the bit.
++  task automatic run_trials();
++    int group;
++    bit seen;
++    for (int first = 0; first < trial_count; first += group) begin
++      group = 1;
++      while (first + group < trial_count && trial_words[first + group][7:0] == trial_words[first][7:0])
++        group++;
++      if (trial_words[first][7:6] == 2'd2) begin
++        for (int i = first; i < first + group; i++)
++          minimum_trial(trial_words[i][31:8], source_name(trial_words[i]));
++      end else if (group >= 16) begin
++        collision_trials(first, group);
++      end else begin
++        for (int i = first; i < first + group; i++) begin
++          lone_clip_trial(trial_words[i][31:8], 1'b0, 0, seen);
++          if (!seen)
++            check_fail({"a read at delay 0 missed the clip of ", source_name(trial_words[i])});
++        end
++      end
++    end
 +  endtask
 +
 +  task automatic test_saturation();
-+    int group;
 +    int writes;
 +    int burst_end;
-+    bit seen;
 +
 +    load_case("saturation");
 +    set_watchdog(input_count / 2 + 8 * trial_count, 1);
@@ -410,26 +494,7 @@ diff -ruN a/tb/campbellite_chn_tb.sv b/tb/campbellite_chn_tb.sv
 +    clear_saturated();
 +    expect_status(STATUS_RUNNING, "after writing 1 to SATURATED");
 +
-+    // Trials come in groups of one source and kind. A long group of lone clips
-+    // is searched for the collision, and a short one shows that its source sets
-+    // the bit.
-+    for (int first = 0; first < trial_count; first += group) begin
-+      group = 1;
-+      while (first + group < trial_count && trial_words[first + group][7:0] == trial_words[first][7:0])
-+        group++;
-+      if (trial_words[first][7:6] == 2'd2) begin
-+        for (int i = first; i < first + group; i++)
-+          minimum_trial(trial_words[i][31:8], source_name(trial_words[i]));
-+      end else if (group >= 16) begin
-+        collision_trials(first, group);
-+      end else begin
-+        for (int i = first; i < first + group; i++) begin
-+          lone_clip_trial(trial_words[i][31:8], 1'b0, 0, seen);
-+          if (!seen)
-+            check_fail({"a read at delay 0 missed the clip of ", source_name(trial_words[i])});
-+        end
-+      end
-+    end
++    run_trials();
 +
 +    // Writes of 1 while the burst clips in every frame. The last write ends
 +    // before the last burst frame starts, so a clip follows it.
@@ -467,10 +532,45 @@ diff -ruN a/tb/campbellite_chn_tb.sv b/tb/campbellite_chn_tb.sv
 +    expect_status(0, "after writing 1 to SATURATED while stopped");
 +  endtask
 +
++  // Trials at level two or three, then a clip of that level in the last
++  // frame, which only the drain after STOP writes.
++  task automatic test_level_clips(input string name);
++    logic [31:0] drain;
++    bit usable;
++
++    load_case(name);
++    set_watchdog(input_count / 2 + 8 * trial_count, 1);
++    drain = params[31];
++    usable = clip_count > 0 && trial_count >= 16 && drain[3:2] != 2'd0
++             && drain[31:8] == input_count / 4 + drain[3:2] - 1;
++    for (int i = 0; i < trial_count && usable; i++)
++      usable = trial_words[i][3:2] == drain[3:2];
++    if (!usable) begin
++      check_fail({"case ", name, " has no usable clips"});
++      return;
++    end
++    load_plan(case_plan, case_plan);
++    configure(case_tree, case_plan);
++    restart_stream(input_count, output_count);
++    start_engine(0);
++
++    run_trials();
++
++    // clip in the drain
++    pause_at_sample(input_count);
++    clear_saturated();
++    expect_status(STATUS_RUNNING, {"before the drain that writes the clip of ", source_name(drain)});
++    finish_stream(STATUS_SATURATED);
++    $display("clip of %s in engine frame %0d, after the last input frame: written in the drain after STOP",
++             source_name(drain), drain[31:8]);
++    clear_saturated();
++    expect_status(0, {"after the drain of ", name, " and a write of 1 to SATURATED"});
++  endtask
++
    initial begin
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
-@@ -1638,6 +1978,11 @@
+@@ -1638,6 +2078,11 @@
        "lmix_a": run_case("lmix_a", 1'b0);
        "lmix_b": run_case("lmix_b", 1'b0);
        "lmix_c": run_case("lmix_c", 1'b0);
@@ -482,11 +582,15 @@ diff -ruN a/tb/campbellite_chn_tb.sv b/tb/campbellite_chn_tb.sv
        "saturate": begin
          run_case("saturate", 1'b0);
          run_case("roundup", 1'b0);
-@@ -1649,6 +1994,7 @@
+@@ -1649,6 +2094,11 @@
        "collisions": test_collisions();
        "stop_start": test_stop_start();
        "past_switch": test_past_switch();
-+      "saturation": test_saturation();
++      "saturation": begin
++        test_saturation();
++        test_level_clips("saturation_level2");
++        test_level_clips("saturation_level3");
++      end
        default: check_fail({"unknown test ", test_name});
      endcase
  
