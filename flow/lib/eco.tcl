@@ -155,6 +155,31 @@ proc clock_spread {} {
     expr {$high - $low}
 }
 
+# A subtree moved away leaves a tree buffer with no load. The router gives
+# its net no guide when it routes afresh (DRT-0222), so such buffers go,
+# before the balance and after it.
+proc remove_unloaded_clock_buffers {} {
+    set removed 0
+    while {1} {
+        set unloaded {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![is_buffer $inst]} continue
+            set output [[$inst findITerm X] getNet]
+            if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+            if {[llength [$output getITerms]] > 1 || [llength [$output getBTerms]]} continue
+            lappend unloaded [list $inst $output]
+        }
+        if {![llength $unloaded]} break
+        foreach pair $unloaded {
+            lassign $pair inst output
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            incr removed
+        }
+    }
+    return $removed
+}
+
 # The balance at global route reads global-route parasitics, which do not
 # see how the detailed router takes a clock wire over a column. Each round
 # therefore balances the tree again on the last extraction, before repair.
@@ -162,8 +187,9 @@ proc eco_round {stage_reports} {
     global layer_adjustments
     remove_fillers
     puts "SRAM inputs buffered: [buffer_sram_inputs]"
+    puts "clock buffers without load removed: [remove_unloaded_clock_buffers]"
     lassign [balance_clock_subtrees clk eco_balance 0.1 sg13g2_buf_2 0.13 300 8] moved chained
-    puts "clock subtrees moved: $moved, chain buffers: $chained"
+    puts "clock subtrees moved: $moved, chain buffers: $chained, buffers left without load removed: [remove_unloaded_clock_buffers]"
     repair
     detailed_placement
     check_placement -verbose
