@@ -180,42 +180,6 @@ proc remove_unloaded_clock_buffers {} {
     return $removed
 }
 
-# A register hung straight on a tree net above the leaves is in no
-# buffer's subtree, so the balance never looks at it. Attempt E's earliest
-# register was one, 0.30 ns early. An early one gets a chain of its own.
-proc balance_lone_registers {port tolerance chain_master_name chain_step} {
-    set chain_master [[ord::get_db] findMaster $chain_master_name]
-    set roots [clock_tree_roots $port]
-    set all {}
-    foreach root $roots {
-        lappend all {*}[register_sinks_below $root]
-    }
-    set target [mean_of [lmap iterm $all {clock_pin_arrival $iterm}]]
-    set chained 0
-    foreach root $roots {
-        set nets [list $root]
-        foreach pair [lindex [clock_tree_walk $root] 0] {
-            lappend nets [lindex $pair 0]
-        }
-        foreach net $nets {
-            lassign [net_loads $net] buffers pins
-            if {![llength $buffers]} continue
-            foreach pin $pins {
-                if {[is_clock_gate [$pin getInst]]} continue
-                set error [expr {[clock_pin_arrival $pin] - $target}]
-                set steps [expr {int(-$error / $chain_step)}]
-                if {$error > -$tolerance || $steps == 0} continue
-                puts [format "clock balance: %s early by %.3f ns, %d chain buffers" [[$pin getInst] getName] [expr {-$error}] $steps]
-                for {} {$steps > 0} {incr steps -1} {
-                    insert_clock_buffer $pin $chain_master eco_balance
-                    incr chained
-                }
-            }
-        }
-    }
-    return $chained
-}
-
 # The balance at global route reads global-route parasitics, which do not
 # see how the detailed router takes a clock wire over a column. Each round
 # therefore balances the tree again on the last extraction, before repair.
@@ -226,7 +190,6 @@ proc eco_round {stage_reports} {
     puts "clock buffers without load removed: [remove_unloaded_clock_buffers]"
     lassign [balance_clock_subtrees clk eco_balance 0.1 sg13g2_buf_2 0.13 300 8] moved chained
     puts "clock subtrees moved: $moved, chain buffers: $chained, buffers left without load removed: [remove_unloaded_clock_buffers]"
-    puts "chain buffers ahead of lone early registers: [balance_lone_registers clk 0.1 sg13g2_buf_2 0.13]"
     repair
     detailed_placement
     check_placement -verbose
