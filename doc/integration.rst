@@ -22,6 +22,31 @@ off: the ``record`` item of each configuration stands in
 these notes from the ECO's build folder (``build/eco/saturation_flag/flow``)
 and its sign-off folder (``build/signoff/campbellite_chn_sat``).
 
+Release 1.0.1
+-------------
+
+Release 1.0.1 will be release 1.0's design built by a repeatable flow
+(release notes). It is not released yet. ``make compare-views`` set the
+views of its current flow (attempt E, commit ``81ff75b``) beside release
+1.0's (route-9), and a chip that moves to release 1.0.1 can expect the
+following (``runs/excerpts/release_1_0_1/compare_views_attempt_e.txt``):
+
+- The outline, the ``OVERLAP`` polygon, all 178 pins and the obstructions
+  are unchanged.
+- The antenna gate area of four pins changed: ``s_axis_tdata[13]`` and
+  ``s_axis_tdata[15]`` from 0.1092 to 0.1807 um2, ``scan_in[0]`` from
+  0.1092 to 0.2132 um2, and ``scan_in[5]`` from 0.2132 to 0.1092 um2.
+- The ``clk`` insertion delay (``max_clock_tree_path``) rises by up to
+  0.16 ns at slow (2.258 to 2.422 ns) and 0.06 ns at fast.
+- The largest input change is ``s_axis_tdata[13]``: its hold requirement
+  rises from 0.47 to 0.71 ns at fast and from 1.10 to 1.69 ns at slow, and
+  its setup requirement falls from -0.33 to -0.59 ns at fast.
+- The largest output change is ``m_axis_tdata[14]``: clock-to-output at
+  the table's largest load rises from 1.10 to 1.31 ns at fast and from 3.66
+  to 4.26 ns at slow.
+
+These figures are given again from the clean run that releases 1.0.1.
+
 Outline and placement
 ---------------------
 

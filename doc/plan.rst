@@ -419,7 +419,10 @@ Three steps follow the tree builder in the tree stage
   than 0.1 ns against the mean of all ``clk`` registers is fed from an
   earlier net of the same tree within 300 um, and an early one gets a chain
   of ``sg13g2_buf_2``, in up to three passes
-  (``reports/5_1_grt/clock_balance.txt``). No register changes clock gate.
+  (``reports/5_1_grt/clock_balance.txt``). No register changes clock gate,
+  and no buffer is fed from a net across or over a masking column.
+* Each ECO round does the same once more on the last extraction, before
+  repair. Buffers that a move leaves without load are removed.
 
 Our own bar for the spread of register arrivals is 0.5 ns on ``clk`` and
 0.3 ns on ``cfg_clk`` at every corner (``make clock-tree``). Sign-off holds

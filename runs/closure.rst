@@ -194,7 +194,8 @@ runs with ``optimize_mirroring`` on one thread split two and one, so the
 thread count does not decide it. A build of the same commit can therefore
 take either database from the tree stage on, and its later figures can
 move. Route-9 took route-8's database (section Clean checkout); a build
-that takes the other one has not been run.
+that takes the other one has not been run. The cause, a tool fault, and
+the workaround are in the run record Release 1.0.1: a repeatable base.
 
 Clean checkout
 --------------

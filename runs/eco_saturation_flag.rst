@@ -257,7 +257,62 @@ What failed or was not checked
   write raised on the same ``cfg_clk`` edge being performed in the same
   ``clk`` cycle, which holds for this design and its clock periods. Clip
   trials are at level one; clips at levels two and three are reached only
-  by the ``saturate`` and ``roundup`` cases.
+  by the ``saturate`` and ``roundup`` cases. Both gaps are closed by the
+  trials below.
 - The ECO script repeats a few lines of release 1.0's ECO and finish
   scripts (the violation count and the writing of the results), which stay
   as they are because release 1.0 is frozen.
+
+Trials added after run release-1.1
+----------------------------------
+
+Two generated cases drive clips at the other levels, each placed and
+checked against the model: ``saturation_level2`` routes the input to
+splitter 2, whose ``lo`` and ``hi`` are bank writes, and
+``saturation_level3`` to splitter 6, whose ``lo`` and ``hi`` go to the
+output FIFO. Each has lone clips of ``ya``, ``yc``, ``lo`` and ``hi``,
+clips by rounding up, sums that round onto -32768 and must not set the
+flag, and a last clip that only the drain after STOP writes. The bench
+reads SATURATED as 0 before STOP and 0x20 after the drain, with every
+channel sample matching the model. A collision search now runs on the FIFO
+path too. For each read and write pair, the bench checks at the ports that
+both requests reach ``clk`` in the same cycles and that each step of delay
+moves them by one cycle, and prints the relation, for example:
+
+.. code-block:: text
+
+   hi of I at level 3, delay 36: reg_req rises 3.32 ns into clk cycle 132
+   after the edge that takes the frame's last sample, cfg_clk rises in
+   cycles 133 136 139 141, so the access is performed in cycle t+1: read 0,
+   after the write 1
+
+The bench cannot look inside the design, because sign-off's mutant and
+gate-level runs simulate a flattened netlist. The names ``t+k`` therefore
+rest on the specification's read rule, and the interface specification now
+states that a read and a write raised alike are performed in the same
+cycle. A read-only probe in a scratch copy, not committed, confirmed the
+printed cycle for all 20 pairs.
+
+Each new check was seen to fail once, in a scratch simulation against a
+changed copy of the RTL or bench: FIFO-path clips not counted, level-two
+bank writes not counted, SATURATED not set while draining, the clear
+winning over a clip, rounding onto -32768 counted, round-up clips or
+``ya`` clips not counted, the write raised one ``cfg_clk`` later than the
+read, and two ``clk`` cycles for each delay step. The bench of run
+release-1.1 passes the first three. With the new trials the saturation run
+takes 1.7 s, coverage stays at 100% of lines and 99.7% of branches, and
+mutants at 29 of 30 and 20 of 20.
+
+The survivor is again mutant 22, ``out_push`` stuck at 1 in the enable
+``out_push && write_ptr == 17`` of ``u_stream_out.g_word[17].u_gate``. It
+is equivalent, so no test can kill it. Level-three pushes come in
+back-to-back pairs, since the high strobe is the next tap of the same
+shift register as the low strobe and ``band_splitter`` cannot change
+between them (masking jobs start at least 11 cycles apart). Every pair
+starts at an even ``write_ptr``, which ``rst_n`` and START leave at 0 or
+between pairs, so ``write_ptr`` is odd only in the cycle of a high push, and
+``write_ptr == 17`` implies ``out_push``. A read-only probe over all eleven
+runs found no cycle at an odd ``write_ptr`` without a push. Sign-off's
+prover left the mutant undecided. Still open: level two is driven only
+through splitter 2 and level three through splitter 6, there is no
+collision search at level two, and no run fills the output FIFO.

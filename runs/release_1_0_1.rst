@@ -1,0 +1,313 @@
+Release 1.0.1: a repeatable base
+================================
+
+Release 1.0.1 is the design of release 1.0, built so that every clean
+checkout gives the same databases. Release 1.0's tree stage could end in
+either of two databases from the same input (run record Closure of the
+column floorplan, section Repeatability), so two clean builds of one commit
+could differ by a register's place and orientation and in every figure after
+it. Run release-1.1 took the other database from route-9's and failed only
+``record``. This record gives the cause, the workaround and its cost, what
+the repeatable base then missed and how that was fixed, and the hashes.
+
+Every run here is ``make signoff`` in a clean clone of the named commit with
+``build`` a link to an empty folder on 8 threads, or ``make repeat-STAGE``
+(``scripts/repeat_stage.sh``), which runs one stage several times from one
+input database, each run in a folder of its own, and hashes what it writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - What it is
+   * - rep-1, rep-2
+     - ``f9986a8``
+     - ``optimize_mirroring`` left out, side by side
+   * - attempt A
+     - ``7515280``
+     - rep-1 with the crossing buffers after legalisation and the clock
+       balance kept to one side of a column; stopped in its ECO stage
+   * - attempt B
+     - ``dc5873a``
+     - attempt A with the ECO's clock balance on extracted parasitics
+   * - attempt C
+     - ``bdd61de``
+     - attempt B without the one-side rule of the clock balance; stopped
+       after detailed route
+   * - attempt D
+     - ``baa9f04``
+     - attempt C with unloaded tree buffers removed in the ECO, on attempt
+       C's routed database
+   * - attempt E
+     - ``81ff75b``
+     - attempt B with unloaded tree buffers removed in the ECO, on attempt
+       B's routed database
+   * - rep-3
+     - ``81ff75b``
+     - attempt E's flow from a clean clone
+   * - attempt F
+     - ``92a1f86``
+     - attempt E with a chain ahead of each early register that hangs
+       straight on a tree net above the leaves; taken out again in
+       ``f1ff6ed``
+
+The tool fault
+--------------
+
+``optimize_mirroring`` flips cells to shorten the half-perimeter wire. In
+the installed OpenROAD it builds its list of net boxes from a map keyed by
+each net's address and sorts it by wirelength alone with an unstable sort,
+so nets of equal wirelength are visited in the order of their heap
+addresses. Later OpenROAD releases break the tie on the net's id. We did not
+read the tool's source; the runs below show what such an order predicts,
+that the outcome follows the process's memory layout.
+
+The tree stage's second session (``flow/lib/cts_repair.tcl``) was run on
+route-9's ``4_1_cts.odb``, on 8 threads, with the flow of ``b5e94fe``.
+Database A is route-9's (1,574,398.7 um after ``optimize_mirroring``), B is
+release-1.1's (1,574,398.5 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Started with
+     - Outcome
+   * - 6
+     - the same folders and environment
+     - B six times
+   * - 5
+     - address randomisation off (``setarch x86_64 -R``)
+     - A twice, B three times
+   * - 6
+     - an environment variable of n x 1000 bytes in run n
+     - A four times, B twice
+
+The closure record had already found three A and three B in six runs, and
+two and one in three runs on one thread. Turning off address randomisation
+does not fix the outcome, and neither does the thread count, but the size of
+the environment, which moves the heap, does change it. The hashes are in
+``runs/excerpts/release_1_0_1/repeat_tree_old_*.txt``. The sixth run with
+randomisation off was lost: the script was edited while the batch ran.
+
+The workaround
+--------------
+
+``optimize_mirroring`` is left out of both stages that called it,
+placement and the tree stage, each with a one-line reason in the script.
+Starting the tool in a fixed way (randomisation off, a fixed environment)
+would not have served, since randomisation off still gave both outcomes.
+Route-9's logs give what it was worth: 13,609 cells mirrored after
+placement for 2.1% of the half-perimeter wire (1,436,494.9 to
+1,405,993.1 um), and 15,310 after the tree for 2.2% (1,609,712.3 to
+1,574,398.7 um). Without it, rep-1's tree stage ended at 1,609,987.9 um.
+
+Other steps of the same kind
+----------------------------
+
+Every stage was run more than once from the same input:
+
+- Synthesis and floorplan: rep-1, rep-2 and route-9 wrote the same
+  netlist and floorplan database.
+- Placement (flow of ``f9986a8``): six runs from route-9's floorplan, run n
+  with n x 1000 bytes of environment, wrote one database, the one that
+  rep-1 and rep-2 wrote.
+- The tree stage, both sessions: six runs from that placement, padded the
+  same way, wrote one ``4_1_cts.odb`` and one ``4_cts.odb``, rep-1's and
+  rep-2's.
+- Global route, detailed route, ECO and final stage: rep-1 and rep-2 wrote
+  the same databases, DEF and netlists, with one exception. ``5_1_grt.odb``,
+  written by the global route's repair session, differs in 791 bytes
+  between them, while its DEF and its route guides are the same and the
+  routed database that the next stage writes from it is the same. The
+  difference was not traced further. It does not reach any later stage.
+- The GDS differs between any two runs in the date fields of its records,
+  which KLayout fills with the time of writing, so GDS files are not
+  compared by hash.
+
+``runs/excerpts/release_1_0_1/stage_hashes_rep1_rep2.txt`` has the
+hashes (``scripts/stage_hashes.sh``). The flow of ``81ff75b`` repeats in
+the same way. Rep-3, a clean clone of it, and attempt E, which ran its ECO
+and final stages on attempt B's routed database, wrote the same databases,
+DEF and netlist from synthesis to the final stage, ``5_1_grt.odb`` again
+aside (``stage_hashes_rep3_attempt_e.txt``).
+
+What the repeatable base missed
+-------------------------------
+
+Rep-1 ended with two misses against release 1.0's targets. Sign-off read
+setup -0.114 ns at slow and hold +0.010 ns at fast and failed ``slack``
+(and ``record``), and our clock-tree script read a ``clk`` spread of
+0.692 ns at slow against our bar of 0.5 ns. Everything else passed.
+
+The setup miss is one multiply path (``runs/excerpts/release_1_0_1/
+setup_path_rep1.txt``). An ``sg13g2_xnor2_1`` east of ``u_mask0``'s column
+drives 0.153 pF to two loads 155 um away on the other side, at 1.96 ns of
+slew and 1.52 ns of delay:
+
+.. code-block:: text
+
+     2    0.153    1.955    1.519    7.155 ^ _49540_/Y (sg13g2_xnor2_1)
+
+Placement gives every net that crosses a column a buffer of its own, but it
+did so on global placement's positions. A cell that global placement leaves
+over a column is moved to one side by legalisation, and its net then
+crosses unbuffered. There were 11 such nets in route-9's placement and the
+same 11 in rep-1's (``column_crossings_place_*.txt``). Route-9 came through
+because setup repair at the tree stage had put a buffer on this net
+(``rebuffer13524``), which rep-1's repair, on a placement without mirrored
+cells, did not.
+
+The spread is in the clock buffers that split a net at a column. The
+earliest and latest registers all hang on them (``column_clock_buffers_
+rep1.txt``), with inputs from 2.169 to 2.881 ns, where route-9's lay
+between 2.356 and 2.514 ns apart from one that the ECO had added. The
+clock paths in ``clock_path_rep1.txt`` show two ways in which it arises:
+
+- The balance at global route moves a subtree onto a net of the same tree
+  within 300 um, which can be across a column. Global route's parasitics
+  do not show how the detailed router takes a wire over a column, which
+  runs to 0.2 ns of wire in route-9 and almost none in rep-1 on the same
+  branch. ``clkbuf_4_15_0_u_engine.u_preadd.mask_clk`` was moved one level
+  up for a lateness that the routed block no longer had, and its column's
+  registers came out 0.34 ns early.
+- A subtree moved across a column is split again by the ECO's own column
+  split, after the balance, behind one more buffer.
+  ``clkbuf_column_7`` sat behind ``clkbuf_column_6``, a chain buffer
+  and the ECO's ``clkbuf_eco_column_1``, and its registers came out
+  0.35 ns late.
+
+The queries are ``runs/findings/column_crossings.tcl`` and
+``runs/findings/column_clock_buffers.tcl`` (with ``STARTS`` set, the clock
+paths), run beside each build with 2 threads.
+
+Attempts
+--------
+
+Each attempt was judged on the ECO stage's rounds and the final database,
+and built on the last one's databases from the stage that changed.
+
+Attempt A (``7515280``) buffers the nets that still cross a column after
+legalisation (11, the failing path among them) and keeps the balance at
+global route from moving a subtree onto a net across or over a column. Its
+balance ended worse than rep-1's (registers from 2.674 to 3.229 ns with
+both corners loaded, against 2.674 to 3.066), since some late subtrees were
+left with no candidate on their side. It was stopped in its ECO stage,
+because attempt B carries it.
+
+Attempt B (``dc5873a``) adds a balance in each ECO round, on the last
+extraction and before repair. Its first round stopped in detailed routing
+with ``DRT-0222``: a subtree moved away leaves a tree buffer with no load,
+and the router gives that net no guide when it routes afresh. Route-9 and
+rep-1 carry seven such buffers from the balance at global route, which the
+incremental route there tolerated. From ``81ff75b`` on, unloaded tree
+buffers are removed before and after each round's balance.
+
+Attempts D (``baa9f04``, rep-1's balance at global route) and E
+(``81ff75b``, attempt A's) are built on the routed databases of attempts C
+and B and differ only in the one-side rule. The ECO's rounds read:
+
+.. code-block:: text
+
+   attempt D   round  setup_wns  hold_wns  slew  cap  fanout  spread_ns   moved  chained
+               1         0.051     0.009     0    0       2      0.511      28       10
+               2         0.038    -0.628     0    1       1      1.521      45       14
+               3         0.035    -0.753     0    2       0      1.356      42       16
+   attempt E   1         0.039     0.068     2    1       0      0.610      22        8
+               2         0.063     0.014     0    0       2      0.605      15        0
+               3         0.096     0.061     0    0       1      0.637       6        1
+
+Without the one-side rule the balance in the ECO moved more subtrees in
+each round than in the one before and ended with hold at -0.753 ns. With
+it, the moves fell from 22 to 6, and timing held. The spread in these rows
+is read with both corners loaded and is higher than sign-off's (release
+1.0 findings, F8).
+
+Attempt E passed every sign-off check but ``record``
+(``signoff_attempt_e.txt``), where ``excepted_endpoints`` reads 1,884
+against release 1.0's 1,882. Our own scripts passed but the clock tree:
+the ``clk`` spread is 0.581 ns at slow (``clock_tree_attempt_e.txt``).
+Its earliest register, ``u_engine.u_lanes.mask_sum[0][1]`` at 2.285 ns,
+hangs straight on a mid-level tree net, where no balance looks at it, and
+its latest, 2.865 ns, sit behind ``clkbuf_column_16``, a net split at a
+column. The release 1.1 ECO ran on it unchanged within its bounds: 447
+cells added, none moved, removed or resized, and 787 nets routed again
+(``eco_summary_sat_attempt_e.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (route-9)
+     - rep-1
+     - Attempt E
+   * - Setup slack at slow (ns)
+     - +0.141
+     - -0.114
+     - +0.195
+   * - Hold slack at fast (ns)
+     - +0.035
+     - +0.010
+     - +0.054
+   * - ``clk`` spread at slow (ns)
+     - 0.452
+     - 0.692
+     - 0.581
+   * - Placed cells
+     - 38,143
+     - 38,234
+     - 38,287
+   * - Cell area (um2)
+     - 595,279
+     - 596,881
+     - 596,811
+   * - Wire (m)
+     - 1.866
+     - 1.880
+     - 1.871
+   * - Power on the workload, typical (mW)
+     - 40.1
+     - 40.4
+     - 40.3
+   * - Endpoints under exceptions
+     - 1,882
+     - 1,892
+     - 1,884
+   * - Clock slew at clock pins, typical (ps)
+     - 94
+     - 87
+     - 86
+
+Attempt F gave each register that hangs straight on a tree net above the
+leaves, and is early by more than 0.1 ns, a chain of its own in each ECO
+round (24 in the first). Its second round read a spread of 0.398 ns with
+both corners loaded, the best of any round here. One fanout violation was
+left, so a third round followed, rerouted every net, and ended with hold
+at -0.062 ns and the spread at 0.663 ns (``eco_summary_attempt_f.txt``).
+The change was taken out again. The rounds show that a round's reroute
+moves the spread by as much as the balance gains, so a round that is run
+for one electrical violation can undo it.
+
+Not run or not closed
+---------------------
+
+- The ``clk`` spread misses our bar: 0.581 ns at slow in attempt E and
+  rep-3. Two well-founded attempts on it (the one-side rule with the ECO's
+  balance, attempt E, and lone registers, attempt F) have not closed it. It
+  stands in ``signoff/pending``. The next step is an ECO that does not
+  reroute clock nets in a round run for a signal net's violation.
+- ``record`` was not made again, because the flow is still to change for
+  the spread. The base's ``excepted_endpoints`` (1,884 against 1,882) stands
+  in ``signoff/pending``.
+- Release 1.1 on attempt E's base is not signed off. Its sign-off, with
+  the new trials of level two and three, the drain and the FIFO-path
+  collision in the bench and the gate-level runs, ended ``SIGNOFF OPEN
+  campbellite_chn_sat: 30 passed; open: record`` (setup +0.190 ns, hold
+  +0.053 ns, ``excepted_endpoints`` 1,890 against 1,888,
+  ``signoff_sat_attempt_e.txt``). The two clean runs of one commit that
+  the release needs have not been made.
+- ``5_1_grt.odb`` differs between runs in 791 bytes that no later stage
+  reads; not traced.
+- The sixth run of the tree session with address randomisation off was
+  lost.
