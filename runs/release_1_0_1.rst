@@ -226,7 +226,8 @@ is read with both corners loaded and is higher than sign-off's (release
 
 Attempt E passed every sign-off check but ``record``
 (``signoff_attempt_e.txt``), where ``excepted_endpoints`` reads 1,884
-against release 1.0's 1,882. Our own scripts passed but the clock tree:
+against release 1.0's 1,882. Rep-3's sign-off, on the clean build, ended
+the same way with the same figures (``signoff_rep3.txt``). Our own scripts passed but the clock tree:
 the ``clk`` spread is 0.581 ns at slow (``clock_tree_attempt_e.txt``).
 Its earliest register, ``u_engine.u_lanes.mask_sum[0][1]`` at 2.285 ns,
 hangs straight on a mid-level tree net, where no balance looks at it, and

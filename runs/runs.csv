@@ -27,3 +27,4 @@ release-1.1-base,2417e90,signoff,1668x1112,8,38206,596112,61.0,0.191,0.000,0.080
 release-1.1-signoff,4566983,signoff,1668x1112,8,38652,599841,61.4,0.189,0.000,0.078,0,0,1286,21000,runs/eco_saturation_flag.rst
 rep-1-signoff,f9986a8,signoff,1668x1112,8,38234,596881,61.1,-0.114,-0.114,0.010,0,0,1289,21034,runs/release_1_0_1.rst
 attempt-e-signoff,81ff75b,signoff,1668x1112,8,38287,596811,61.1,0.195,0.000,0.054,0,0,1327,21669,runs/release_1_0_1.rst
+rep-3-signoff,81ff75b,signoff,1668x1112,8,38287,596811,61.1,0.195,0.000,0.054,0,0,1327,21669,runs/release_1_0_1.rst

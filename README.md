@@ -27,8 +27,10 @@ release 1.0.1, the same design built repeatably, are not yet signed off
 
 Release 1.0's flow could give two databases from one input, so release 1.1
 could not be recorded once for every clean checkout. The current flow leaves
-out the command behind it (`optimize_mirroring`) and repeats every stage's
-database (run record Release 1.0.1: a repeatable base). Without it, the
+out the command behind it (`optimize_mirroring`), and two builds of it write
+the same databases, DEF and netlists, apart from one global-route file whose
+difference no later stage reads (run record Release 1.0.1: a repeatable
+base). Without it, the
 block first missed setup and the clock spread. The crossing buffers after
 legalisation and the ECO stage's clock balance on extracted parasitics
 closed setup. The spread is still over our bar.
@@ -52,7 +54,9 @@ Open:
 The measured figures are attempt E's, a build of commit `81ff75b`'s flow
 from attempt B's routed database (run record Release 1.0.1), and release
 1.0's route-9 for comparison. Sign-off ran whole on attempt E and ended
-`SIGNOFF OPEN campbellite_chn: 29 passed; open: record`.
+`SIGNOFF OPEN campbellite_chn: 29 passed; open: record`. Rep-3, a clean
+clone of `81ff75b`, wrote the same final database and gave the same
+sign-off figures.
 
 | Target | Requirement | Release 1.0.1 flow (attempt E) | Release 1.0 (route-9) |
 |---|---|---|---|
