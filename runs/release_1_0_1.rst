@@ -187,6 +187,9 @@ Attempts
 
 Each attempt was judged on the ECO stage's rounds and the final database,
 and built on the last one's databases from the stage that changed.
+Attempts C and D were commits of a side branch that was not kept. They
+differ from B and E only in ``flow/lib/clock_nets.tcl``, which they hold as
+in ``f9986a8``.
 
 Attempt A (``7515280``) buffers the nets that still cross a column after
 legalisation (11, the failing path among them) and keeps the balance at
