@@ -90,7 +90,7 @@ $(OUT)/5_2_route.inputs: $(OUT)/5_1_grt.odb FORCE
 	@$(STAMP) $@ $< $(COMMON) $(SDC) $(FLOW_LIB)/route.tcl
 
 $(OUT)/5_3_eco.inputs: $(OUT)/5_2_route.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) $(SDC) $(FLOW_LIB)/extract.tcl $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/clock_nets.tcl
+	@$(STAMP) $@ $< $(COMMON) $(SDC) $(FLOW_LIB)/extract.tcl $(FLOW_LIB)/eco_extract.tcl $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/clock_nets.tcl
 
 $(OUT)/6_final.inputs: $(OUT)/5_3_eco.odb FORCE
 	@$(STAMP) $@ $< $(COMMON) $(SDC) constraints/$(DESIGN).shift.sdc $(FLOW_LIB)/extract.tcl $(FLOW_LIB)/finish.tcl $(FLOW_LIB)/shift_report.tcl $(TIMING_REPORTS)

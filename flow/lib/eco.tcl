@@ -1,4 +1,4 @@
-# ECO stage: repair on extracted parasitics and a new route, in rounds
+# ECO stage: repair on extracted parasitics and an incremental route, in rounds
 source $::env(FLOW_LIB)/common.tcl
 
 read_db $results/5_2_route.odb
@@ -14,14 +14,17 @@ file mkdir $stage_reports
 # parasitics
 # The routed wires are extracted as sign-off extracts them, one SPEF for
 # each corner, and each SPEF is read again after the SDC, whose port loads
-# would otherwise be timed wrongly.
-source $::env(FLOW_LIB)/extract.tcl
-use_kit_via_resistances
+# would otherwise be timed wrongly. Extraction drops the router's patches
+# from every wire that it reads, and a round keeps most wires, so each
+# database is written first and extracted in a session of its own
+# (flow/lib/eco_extract.tcl).
 proc extract {name} {
     global corners results
-    foreach corner [dict keys $corners] {
-        extract_corner $corner $results/${name}_$corner.spef
-    }
+    write_db $results/$name.odb
+    set ::env(EXTRACT_ODB) $results/$name.odb
+    set ::env(EXTRACT_PREFIX) $results/$name
+    exec openroad -no_init -no_splash -exit -threads $::env(THREADS) -log $results/logs/${name}_extract.log \
+        $::env(FLOW_LIB)/eco_extract.tcl >@ stdout 2>@ stderr
     foreach corner [dict keys $corners] {
         read_spef -corner $corner $results/${name}_$corner.spef
     }
@@ -34,6 +37,65 @@ extract 5_3_eco_before
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# touched nets
+# A round routes again only the nets whose pins it changed or moved. The
+# rest keep their wires, clock nets among them, so the next round's
+# balance reads the same clock wires that this one measured. Attempt F
+# rerouted every net in each round, and its third round moved the spread
+# from 0.398 to 0.663 ns (run record Release 1.0.1).
+proc pin_names {net} {
+    set names [lmap iterm [$net getITerms] {
+        string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }]
+    lsort [concat $names [lmap bterm [$net getBTerms] {$bterm getName}]]
+}
+
+proc cell_state {inst} {
+    list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
+}
+
+proc begin_round {} {
+    global layer_adjustments
+    remove_fillers
+    set block [ord::get_db_block]
+    set ::round_cells [dict create]
+    foreach inst [$block getInsts] {
+        dict set ::round_cells [$inst getName] [cell_state $inst]
+    }
+    set ::round_nets [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        dict set ::round_nets [$net getName] [pin_names $net]
+    }
+    foreach {layer adjustment} $layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -start_incremental
+}
+
+proc touched_nets {} {
+    set touched {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set name [$net getName]
+        if {![dict exists $::round_nets $name] || [dict get $::round_nets $name] ne [pin_names $net]} {
+            lappend touched $net
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![dict exists $::round_cells [$inst getName]] ||
+                [dict get $::round_cells [$inst getName]] ne [cell_state $inst]} {
+                lappend touched $net
+                break
+            }
+        }
+    }
+    return $touched
+}
+
+begin_round
 
 # clock nets
 # Sign-off holds every clock pin to 150 ps of slew at the typical corner.
@@ -139,11 +201,6 @@ proc finish_round {stage_reports} {
     return $violations
 }
 
-# A round takes every signal wire out and routes the design afresh. The
-# detailed router crashed on the first routed block when it was asked to
-# mend only the touched nets, after it had rejected some of its wires as
-# non-orthogonal. Extraction also drops the router's patches from the wires
-# that it reads, so no wire that was extracted is kept.
 # Clock spread
 # Global route balances the clk tree on routed parasitics
 # (flow/lib/clock_nets.tcl); each round reports the spread of its registers'
@@ -180,30 +237,63 @@ proc remove_unloaded_clock_buffers {} {
     return $removed
 }
 
+# A register hung straight on a tree net above the leaves is in no
+# buffer's subtree, so the balance never looks at it. Attempt E's earliest
+# register was one, 0.30 ns early. An early one gets a chain of its own.
+proc balance_lone_registers {port tolerance chain_master_name chain_step} {
+    set chain_master [[ord::get_db] findMaster $chain_master_name]
+    set roots [clock_tree_roots $port]
+    set all {}
+    foreach root $roots {
+        lappend all {*}[register_sinks_below $root]
+    }
+    set target [mean_of [lmap iterm $all {clock_pin_arrival $iterm}]]
+    set chained 0
+    foreach root $roots {
+        set nets [list $root]
+        foreach pair [lindex [clock_tree_walk $root] 0] {
+            lappend nets [lindex $pair 0]
+        }
+        foreach net $nets {
+            lassign [net_loads $net] buffers pins
+            if {![llength $buffers]} continue
+            foreach pin $pins {
+                if {[is_clock_gate [$pin getInst]]} continue
+                set error [expr {[clock_pin_arrival $pin] - $target}]
+                set steps [expr {int(-$error / $chain_step)}]
+                if {$error > -$tolerance || $steps == 0} continue
+                puts [format "clock balance: %s early by %.3f ns, %d chain buffers" [[$pin getInst] getName] [expr {-$error}] $steps]
+                for {} {$steps > 0} {incr steps -1} {
+                    insert_clock_buffer $pin $chain_master eco_balance
+                    incr chained
+                }
+            }
+        }
+    }
+    return $chained
+}
+
 # The balance at global route reads global-route parasitics, which do not
 # see how the detailed router takes a clock wire over a column. Each round
 # therefore balances the tree again on the last extraction, before repair.
 proc eco_round {stage_reports} {
-    global layer_adjustments
-    remove_fillers
     puts "SRAM inputs buffered: [buffer_sram_inputs]"
     puts "clock buffers without load removed: [remove_unloaded_clock_buffers]"
     lassign [balance_clock_subtrees clk eco_balance 0.1 sg13g2_buf_2 0.13 300 8] moved chained
     puts "clock subtrees moved: $moved, chain buffers: $chained, buffers left without load removed: [remove_unloaded_clock_buffers]"
+    puts "chain buffers ahead of lone early registers: [balance_lone_registers clk 0.1 sg13g2_buf_2 0.13]"
     repair
     detailed_placement
     check_placement -verbose
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
+    set touched [touched_nets]
+    foreach net $touched {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    foreach {layer adjustment} $layer_adjustments {
-        set_global_routing_layer_adjustment $layer $adjustment
-    }
-    pin_access
-    global_route -congestion_report_file $stage_reports/congestion.rpt -verbose
+    set ::rerouted [llength $touched]
+    puts "nets routed again: $::rerouted"
+    global_route -end_incremental -congestion_report_file $stage_reports/congestion.rpt
     return [finish_round $stage_reports]
 }
 
@@ -233,9 +323,12 @@ proc electrical_violations {file} {
 # pin is over its slew, capacitance or fanout limit, a further round
 # follows, at most two.
 set summary [open $stage_reports/eco_summary.txt w]
-puts $summary [format "%-7s %10s %10s %10s %10s %10s %10s" round setup_wns hold_wns slew cap fanout spread_ns]
+puts $summary [format "%-7s %10s %10s %10s %10s %10s %10s %10s" round setup_wns hold_wns slew cap fanout spread_ns rerouted]
 set max_rounds 3
 for {set round 1} {1} {incr round} {
+    if {$round > 1} {
+        begin_round
+    }
     set violations [eco_round $stage_reports]
     if {![design_is_routed]} {
         write_db $results/5_3_eco_failed.odb
@@ -247,7 +340,8 @@ for {set round 1} {1} {incr round} {
     extract 5_3_eco_round$round
     set counts [electrical_violations $stage_reports/electrical_round$round.txt]
     set spread [clock_spread]
-    puts $summary [format "%-7d %10.3f %10.3f %10d %10d %10d %10.3f" $round [sta::worst_slack -max] [sta::worst_slack -min] {*}$counts $spread]
+    puts $summary [format "%-7d %10.3f %10.3f %10d %10d %10d %10.3f %10d" $round [sta::worst_slack -max] [sta::worst_slack -min] {*}$counts $spread $::rerouted]
+    flush $summary
     if {[tcl::mathop::+ {*}$counts] == 0 || $round == $max_rounds} break
 }
 
