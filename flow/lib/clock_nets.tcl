@@ -279,11 +279,12 @@ proc mean_of {values} {
     expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
-# One pass over the clock's trees; chain buffers are named after kind.
+# One pass over the clock's trees; chain buffers are named after kind, and
+# the trees of the gate outputs in skip_roots are left alone.
 # Returns the subtrees moved, the chain
 # buffers added, the worst subtree error, and the mean, least and latest
 # register arrival, as measured before the pass.
-proc balance_clock_subtrees {port kind tolerance chain_master_name chain_step reach max_loads} {
+proc balance_clock_subtrees {port kind tolerance chain_master_name chain_step reach max_loads {skip_roots {}}} {
     set chain_master [[ord::get_db] findMaster $chain_master_name]
     set roots [clock_tree_roots $port]
     set all {}
@@ -301,6 +302,7 @@ proc balance_clock_subtrees {port kind tolerance chain_master_name chain_step re
     set chained 0
     set worst 0
     foreach root $roots {
+        if {$root in $skip_roots} continue
         set candidates [buffer_nets_below $root]
         set pending [list $root]
         while {[llength $pending]} {
@@ -353,4 +355,59 @@ proc balance_clock_subtrees {port kind tolerance chain_master_name chain_step re
         }
     }
     return [list $moved $chained $worst $target $low $high]
+}
+
+# Clock gates
+# The balance above moves subtrees only within a gate's own tree, so a
+# gate whose registers are all late stays late. Attempt G's first ECO
+# round left the 90 registers behind the mask_second gate 0.4 ns after the
+# mean at slow, with the gate behind two delay buffers and a leaf net whose
+# load the balance had grown. A gate on the ungated tree whose registers
+# are late on average is fed from an earlier net of that tree within reach,
+# and an early one gets a chain at its clock input. Returns the gates moved,
+# the chain buffers added and the output nets of the gates that changed.
+proc balance_clock_gates {port kind tolerance chain_master_name chain_step reach max_loads} {
+    set chain_master [[ord::get_db] findMaster $chain_master_name]
+    set all {}
+    foreach root [clock_tree_roots $port] {
+        lappend all {*}[register_sinks_below $root]
+    }
+    set target [mean_of [lmap iterm $all {clock_pin_arrival $iterm}]]
+    set root [[[ord::get_db_block] findBTerm $port] getNet]
+    set candidates [buffer_nets_below $root]
+    set moved 0
+    set chained 0
+    set changed {}
+    foreach iterm [lindex [clock_tree_walk $root] 1] {
+        set inst [$iterm getInst]
+        if {![is_clock_gate $inst]} continue
+        set output [[$inst findITerm GCLK] getNet]
+        if {$output eq "NULL"} continue
+        set sinks [register_sinks_below $output]
+        if {![llength $sinks]} continue
+        set error [expr {[mean_of [lmap sink $sinks {clock_pin_arrival $sink}]] - $target}]
+        if {abs($error) < $tolerance} continue
+        if {$error < 0} {
+            set steps [expr {int(-$error / $chain_step)}]
+            if {$steps == 0} continue
+            puts [format "clock balance: gate %s early by %.3f ns, %d chain buffers" [$inst getName] [expr {-$error}] $steps]
+            for {} {$steps > 0} {incr steps -1} {
+                insert_clock_buffer $iterm $chain_master $kind
+                incr chained
+            }
+            lappend changed $output
+            continue
+        }
+        set wanted [expr {[clock_pin_arrival $iterm] - $error}]
+        lassign [$inst getLocation] x y
+        lassign [nearest_tree_net $candidates $x $y $wanted $reach $max_loads [dict create [$iterm getNet] 1]] best distance miss
+        if {$best eq "" || $miss > abs($error) / 2} continue
+        puts [format "clock balance: gate %s late by %.3f ns, moved from %s to %s, %.0f um away" \
+            [$inst getName] $error [[$iterm getNet] getName] [$best getName] $distance]
+        $iterm disconnect
+        $iterm connect $best
+        incr moved
+        lappend changed $output
+    }
+    return [list $moved $chained $changed]
 }

@@ -240,7 +240,7 @@ proc remove_unloaded_clock_buffers {} {
 # A register hung straight on a tree net above the leaves is in no
 # buffer's subtree, so the balance never looks at it. Attempt E's earliest
 # register was one, 0.30 ns early. An early one gets a chain of its own.
-proc balance_lone_registers {port tolerance chain_master_name chain_step} {
+proc balance_lone_registers {port tolerance chain_master_name chain_step skip_roots} {
     set chain_master [[ord::get_db] findMaster $chain_master_name]
     set roots [clock_tree_roots $port]
     set all {}
@@ -250,6 +250,7 @@ proc balance_lone_registers {port tolerance chain_master_name chain_step} {
     set target [mean_of [lmap iterm $all {clock_pin_arrival $iterm}]]
     set chained 0
     foreach root $roots {
+        if {$root in $skip_roots} continue
         set nets [list $root]
         foreach pair [lindex [clock_tree_walk $root] 0] {
             lappend nets [lindex $pair 0]
@@ -279,9 +280,11 @@ proc balance_lone_registers {port tolerance chain_master_name chain_step} {
 proc eco_round {stage_reports} {
     puts "SRAM inputs buffered: [buffer_sram_inputs]"
     puts "clock buffers without load removed: [remove_unloaded_clock_buffers]"
-    lassign [balance_clock_subtrees clk eco_balance 0.1 sg13g2_buf_2 0.13 300 8] moved chained
+    lassign [balance_clock_gates clk eco_balance 0.1 sg13g2_buf_2 0.13 300 8] gates_moved gates_chained gate_trees
+    puts "clock gates moved: $gates_moved, chain buffers: $gates_chained"
+    lassign [balance_clock_subtrees clk eco_balance 0.1 sg13g2_buf_2 0.13 300 8 $gate_trees] moved chained
     puts "clock subtrees moved: $moved, chain buffers: $chained, buffers left without load removed: [remove_unloaded_clock_buffers]"
-    puts "chain buffers ahead of lone early registers: [balance_lone_registers clk 0.1 sg13g2_buf_2 0.13]"
+    puts "chain buffers ahead of lone early registers: [balance_lone_registers clk 0.1 sg13g2_buf_2 0.13 $gate_trees]"
     repair
     detailed_placement
     check_placement -verbose
@@ -319,12 +322,20 @@ proc electrical_violations {file} {
 }
 
 # rounds
-# Each round's database is written before it is extracted again. While any
-# pin is over its slew, capacitance or fanout limit, a further round
-# follows, at most two.
+# Each round's database is written before it is extracted again. A further
+# round follows while any pin is over its slew, capacitance or fanout
+# limit, while setup or hold fails, or while the spread that the rounds
+# read is over 0.45 ns, up to three rounds. This figure reads the late
+# arrivals with both corners loaded, about 0.05 ns over our clock-tree
+# script's at slow. A round's balance and hold repair judge new wires by
+# estimate, so a later round can end worse than an earlier one: the round
+# kept is the one with no violation and the least spread, or the last.
 set summary [open $stage_reports/eco_summary.txt w]
 puts $summary [format "%-7s %10s %10s %10s %10s %10s %10s %10s" round setup_wns hold_wns slew cap fanout spread_ns rerouted]
 set max_rounds 3
+set spread_goal 0.45
+set kept ""
+set kept_spread inf
 for {set round 1} {1} {incr round} {
     if {$round > 1} {
         begin_round
@@ -336,18 +347,31 @@ for {set round 1} {1} {incr round} {
     }
     check_placement -verbose
     set antennas [check_antennas -report_file $stage_reports/antennas.txt]
-    write_db $results/5_3_eco.odb
+    set round_violations($round) $violations
+    set round_antennas($round) $antennas
     extract 5_3_eco_round$round
     set counts [electrical_violations $stage_reports/electrical_round$round.txt]
     set spread [clock_spread]
-    puts $summary [format "%-7d %10.3f %10.3f %10d %10d %10d %10.3f %10d" $round [sta::worst_slack -max] [sta::worst_slack -min] {*}$counts $spread $::rerouted]
+    set setup [sta::worst_slack -max]
+    set hold [sta::worst_slack -min]
+    puts $summary [format "%-7d %10.3f %10.3f %10d %10d %10d %10.3f %10d" $round $setup $hold {*}$counts $spread $::rerouted]
     flush $summary
-    if {[tcl::mathop::+ {*}$counts] == 0 || $round == $max_rounds} break
+    set clean [expr {[tcl::mathop::+ {*}$counts] == 0 && $setup >= 0 && $hold >= 0 && $violations == 0 && $antennas == 0}]
+    if {$clean && $spread < $kept_spread} {
+        set kept $round
+        set kept_spread $spread
+    }
+    if {($clean && $spread <= $spread_goal) || $round == $max_rounds} break
 }
+if {$kept eq ""} {
+    set kept $round
+}
+file copy -force $results/5_3_eco_round$kept.odb $results/5_3_eco.odb
 
 puts $summary "rounds: $round"
+puts $summary "round kept: $kept"
 puts $summary "SRAM inputs buffered: $sram_buffered"
 puts $summary "clock nets split at a column: $split"
-puts $summary "router DRC violations: $violations"
-puts $summary "antenna violations: $antennas"
+puts $summary "router DRC violations: $round_violations($kept)"
+puts $summary "antenna violations: $round_antennas($kept)"
 close $summary
