@@ -225,6 +225,13 @@ output FIFO is full of samples from the previous run. A stall on
 ``m_axis_tready`` therefore stops the input after at most two frames plus
 the FIFOs' depth, and loses nothing.
 
+For example, if ``m_axis_tready`` falls while the output FIFO is empty and
+level three is about to emit frame ``f``, the 32 channel samples of frames
+``f`` to ``f+3`` fill the FIFO. The engine frame that would emit frame
+``f+4`` waits for room, so FRAME stays at ``f+6`` (level one is two frames
+ahead). The input FIFO then takes input frames ``f+6`` and ``f+7``, and
+``s_axis_tready`` falls with exactly ``4(f+8)`` input samples accepted.
+
 Register port
 -------------
 
@@ -349,6 +356,11 @@ writes. A read and a write raised at the same point therefore meet a clip in
 the same cycle. For example, if a read raised at some point is the first to
 miss a clip (so it was performed in cycle ``t+1``), a write of 0x20 raised
 at the same point is performed in ``t+1`` too and leaves SATURATED set.
+
+A clipped channel sample counts when it is written into the output FIFO,
+not when it leaves, so SATURATED reads 1 while the sample still waits
+behind a low ``m_axis_tready``. A frame that waits for room in the output
+FIFO writes no result at any level until it starts.
 
 ``rst_n`` clears SATURATED. A clip in the cycles around the assertion of
 ``rst_n`` can set it only until the reset reaches the ``clk`` domain, so it

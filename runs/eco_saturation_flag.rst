@@ -316,3 +316,109 @@ runs found no cycle at an odd ``write_ptr`` without a push. Sign-off's
 prover left the mutant undecided. Still open: level two is driven only
 through splitter 2 and level three through splitter 6, there is no
 collision search at level two, and no run fills the output FIFO.
+
+Trials at every splitter and with the output held
+-------------------------------------------------
+
+Four more generated cases run in the ``saturation`` run, so the bench still
+has eleven runs. ``saturation_splitter1`` clips at level two through
+splitter 1, and ``saturation_splitter3`` to ``saturation_splitter5`` at level
+three through splitters 3, 4 and 5. Each has a lone clip of ``ya``, ``yc``,
+``lo`` and ``hi`` in I and in Q, and a last clip that only the drain after
+STOP writes, all placed and checked against the model as in the two older
+level cases. The trial word now carries the splitter in bits 26:24, and the
+engine frame moved to bits 23:8.
+
+Every route to these splitters passes a low band, which the zero taps that
+feed splitters 2 and 6 cannot do. A splitter that passes its low band
+therefore gets ``mc[6]`` = 32767 besides the zero taps, so ``lo`` is its
+delayed input times 32767/32768 and ``hi`` stays within one step of zero.
+A sample above 16384 in magnitude loses one step on each low band, so the generator places the value that arrives
+as the pattern's value, and -32768 can no longer arrive. The lone ``ya``
+pattern then takes its sum from -32766 and -2 instead of a single -32768.
+
+``saturation_level2`` gained 18 lone clips of ``lo`` of I at splitter 2, a
+bank write, and the bench searches them for the collision as it does at
+level one and on the FIFO path. It prints, for example:
+
+.. code-block:: text
+
+   lo of I at level 2 through splitter 2, delay 80: reg_req rises 3.34 ns into
+   clk cycle 88 after the edge that takes the frame's last sample, cfg_clk rises
+   in cycles 89 92 95 97, so the access is performed in cycle t+1: read 0, after
+   the write 1
+
+``saturation_level3`` gained a held pair. Its clip of ``hi`` of I in engine
+frame F is pushed into the output FIFO as channel 7, the last of the 32
+samples that fill it while ``m_axis_tready`` is held low from frame F - 3
+on. Frame F + 1, with a clip of ``hi`` of Q, must wait for room. The bench
+checks that the input stops at exactly 4(F + 3) samples, FRAME reads F + 1,
+no sample leaves, STATUS reads 0x21 with the clipped sample still in the
+FIFO and 0x01 after a write of 1, and then, with the output running again,
+that 48 channel samples leave in order and match the model and STATUS reads
+0x21 once frame F + 1 has run. The interface specification now gives this
+stop point as an example (section Streams) and states that a clip counts
+when it is written into the output FIFO (section Saturation flag). The run
+prints:
+
+.. code-block:: text
+
+   hi of I at level 3 through splitter 6 with the output held: 1016 input
+   samples taken and 1968 channel samples out with the output held
+
+Each new check was seen to fail once, against a scratch copy of the patched
+RTL or bench that was built and run outside sign-off and not kept:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - Failed checks
+   * - ``lo`` and ``hi`` clips counted only for splitters 0, 2 and 6 (RTL)
+     - All 32 lone ``lo`` and ``hi`` trials and the 4 drain clips at
+       splitters 1, 3, 4 and 5. The bench without these trials passed all
+       eleven runs.
+   * - ``ya`` and ``yc`` clips not counted (RTL), with the bench printing
+       every failure
+     - All 16 lone ``ya`` and ``yc`` trials at splitters 1, 3, 4 and 5,
+       among others
+   * - A write of 1 wins over a clip in the same cycle (RTL)
+     - The level-two search: SATURATED reads 0 after a write of 1 at delay
+       80, where a read gives 0
+   * - The write raised one ``cfg_clk`` cycle later than the read (bench)
+     - The level-two search: the read and the write meet ``clk`` in
+       different cycles
+   * - Two ``clk`` cycles for each step of delay (bench)
+     - The level-two search: delay 39 puts ``reg_req`` in cycle 90, 92
+       after delay 38
+   * - Frame start needs room for 1 channel sample instead of 8 (RTL)
+     - Held pair: 1020 input samples, FRAME 255, samples lost, STATUS 0x01
+       after frame F + 1
+   * - A clip not counted while the output FIFO has 8 places or fewer free
+       (RTL)
+     - Held pair: STATUS 0x01 with the clip in the full FIFO. The bench
+       without these trials passed all eleven runs.
+   * - ``hi`` clips of Q not counted (RTL)
+     - Held pair: STATUS 0x01 after frame F + 1 ran
+   * - No write of 1 while frame F + 1 waits (bench)
+     - Held pair: STATUS 0x21 after the write of 1
+   * - ``m_axis_tready`` not held low (bench)
+     - Held pair: input count, samples leaving, FRAME, sample count after
+       the stall and the last STATUS
+
+With these trials the ``saturation`` run simulates 326,654 ``clk`` cycles
+instead of 204,648, and sign-off's RTL runs took 2.97 s in all against
+2.13 s before. Coverage stays at 100% of lines and 99.7% of branches, and
+mutants at 29 of 30 and 20 of 20, with mutant 22 again the survivor. Its
+argument above still holds, since the held pair only makes whole frames
+wait, and pushes still come in pairs that start at an even ``write_ptr``.
+
+The routes shrink large samples, so the lone ``ya`` trials at the new
+splitters start from other sums than at splitters 2 and 6. Clips by
+rounding up and sums that round onto -32768 are still driven only through
+splitters 2 and 6 at levels two and three. The held pair is the only trial
+with the output held, at splitter 6. Runs ``stop_start`` and
+``backpressure`` also fill the output FIFO, but without a clip, and no
+trial writes a clip in the first two frames after START while the FIFO
+holds a previous run's samples.

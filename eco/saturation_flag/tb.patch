@@ -1,6 +1,6 @@
 diff -ruN a/tb/campbellite_chn_tb.sv b/tb/campbellite_chn_tb.sv
---- a/tb/campbellite_chn_tb.sv	2026-12-23 18:51:44.394241205 +0000
-+++ b/tb/campbellite_chn_tb.sv	2026-12-23 19:47:21.206168556 +0000
+--- a/tb/campbellite_chn_tb.sv	2026-12-24 00:07:20.162504668 +0000
++++ b/tb/campbellite_chn_tb.sv	2026-12-24 00:18:14.462281327 +0000
 @@ -5,9 +5,15 @@
  
    localparam int MAX_INPUTS = 2048;
@@ -225,7 +225,7 @@ diff -ruN a/tb/campbellite_chn_tb.sv b/tb/campbellite_chn_tb.sv
      clear_error();
      set_input_limit(input_count);
      finish_stream(0);
-@@ -1626,6 +1728,344 @@
+@@ -1626,6 +1728,415 @@
      finish_stream(0);
    endtask
  
@@ -327,13 +327,20 @@ diff -ruN a/tb/campbellite_chn_tb.sv b/tb/campbellite_chn_tb.sv
 +    end
 +  endtask
 +
-+  // trial word: engine frame, kind (lone clip, clip by rounding up, rounding
-+  // onto -32768), part, level less one, quantity
++  // trial word: splitter, engine frame, kind (lone clip, clip by rounding
++  // up, rounding onto -32768, lone clip with the output held), part, level
++  // less one, quantity
++  function automatic int trial_frame(input logic [31:0] word);
++    return int'(word[23:8]);
++  endfunction
++
 +  function automatic string source_name(input logic [31:0] word);
 +    string quantities [4] = '{"ya", "yc", "lo", "hi"};
-+    string kinds [4] = '{"", " rounding up", " rounding onto -32768", ""};
-+    return $sformatf("%s of %s at level %0d%s", quantities[word[1:0]], word[4] ? "Q" : "I", word[3:2] + 1,
-+                     kinds[word[7:6]]);
++    string kinds [4] = '{"", " rounding up", " rounding onto -32768", " with the output held"};
++    string through;
++    through = word[3:2] == 2'd0 ? "" : $sformatf(" through splitter %0d", word[26:24]);
++    return $sformatf("%s of %s at level %0d%s%s", quantities[word[1:0]], word[4] ? "Q" : "I", word[3:2] + 1,
++                     through, kinds[word[7:6]]);
 +  endfunction
 +
 +  // A sum that rounds up from -32768.5 onto -32768 is no clip.
@@ -366,11 +373,11 @@ diff -ruN a/tb/campbellite_chn_tb.sv b/tb/campbellite_chn_tb.sv
 +
 +    name = source_name(trial_words[first]);
 +    used = 0;
-+    lone_clip_trial(trial_words[first][31:8], 1'b0, 0, seen);
++    lone_clip_trial(trial_frame(trial_words[first]), 1'b0, 0, seen);
 +    used++;
 +    if (!seen)
 +      check_fail({"a read at delay 0 missed the lone clip of ", name});
-+    lone_clip_trial(trial_words[first + used][31:8], 1'b0, TRIAL_DELAYS - 1, seen);
++    lone_clip_trial(trial_frame(trial_words[first + used]), 1'b0, TRIAL_DELAYS - 1, seen);
 +    used++;
 +    if (seen)
 +      check_fail($sformatf("a read at delay %0d saw the lone clip of %s", TRIAL_DELAYS - 1, name));
@@ -379,7 +386,7 @@ diff -ruN a/tb/campbellite_chn_tb.sv b/tb/campbellite_chn_tb.sv
 +    late = TRIAL_DELAYS - 1;
 +    while (late - early > 1 && used < count) begin
 +      middle = (early + late) / 2;
-+      lone_clip_trial(trial_words[first + used][31:8], 1'b0, middle, seen);
++      lone_clip_trial(trial_frame(trial_words[first + used]), 1'b0, middle, seen);
 +      used++;
 +      if (seen)
 +        early = middle;
@@ -398,10 +405,10 @@ diff -ruN a/tb/campbellite_chn_tb.sv b/tb/campbellite_chn_tb.sv
 +    last_raise = 0;
 +    setting_raise = 0;
 +    for (int offset = -1; offset <= 2 && used + 1 < count; offset++) begin
-+      lone_clip_trial(trial_words[first + used][31:8], 1'b0, early + offset, seen);
++      lone_clip_trial(trial_frame(trial_words[first + used]), 1'b0, early + offset, seen);
 +      read_launch = trial_launch;
 +      read_phase = trial_phase;
-+      lone_clip_trial(trial_words[first + used + 1][31:8], 1'b1, early + offset, left);
++      lone_clip_trial(trial_frame(trial_words[first + used + 1]), 1'b1, early + offset, left);
 +      used += 2;
 +      checked++;
 +      cycle = 2 - offset;
@@ -435,24 +442,84 @@ diff -ruN a/tb/campbellite_chn_tb.sv b/tb/campbellite_chn_tb.sv
 +               name, setting_raise);
 +  endtask
 +
++  // The clip of frame F is pushed among the last channel samples that fill
++  // the output FIFO while m_axis_tready is low, and frame F + 1, which clips
++  // in the other part, waits for room. SATURATED must read 1 while the
++  // samples wait, 0 after a write of 1 until frame F + 1 has run, and then 1.
++  task automatic held_trial(input int first);
++    string name;
++    int frame;
++    logic [31:0] value;
++
++    name = source_name(trial_words[first]);
++    frame = trial_frame(trial_words[first]);
++    if (first + 1 >= trial_count || trial_frame(trial_words[first + 1]) != frame + 1
++        || trial_words[first][3:2] != 2'd2 || trial_words[first][1] != 1'b1) begin
++      check_fail({"the held trial of ", name, " is not a pair of level-three bands"});
++      return;
++    end
++
++    // every channel sample that frame F - 3 does not push has left
++    pause_at_frame(frame - 3);
++    stream_quiet();
++    out_hold_low = 1'b1;
++    clear_saturated();
++    expect_status(STATUS_RUNNING, {"before ", name});
++
++    // Frames F - 3 to F fill the output FIFO, and the input stops two
++    // frames later with the input FIFO full. The limit leaves one frame more.
++    set_input_limit(4 * (frame + 4));
++    wait_clk(12 * frame_cycles);
++    $display("%s: %0d input samples taken and %0d channel samples out with the output held", name, in_index, out_index);
++    if (in_index != 4 * (frame + 3))
++      check_fail($sformatf("%0d input samples taken with the output FIFO full, expected %0d", in_index, 4 * (frame + 3)));
++    if (out_index != 8 * (frame - 5) || !m_axis_tvalid)
++      check_fail("channel samples left, or none waits, while m_axis_tready is low");
++    expect_reg(REG_FRAME, frame + 1, "FRAME with the output FIFO full");
++    reg_read(REG_STATUS, value);
++    if (value !== (STATUS_RUNNING | STATUS_SATURATED))
++      check_fail($sformatf("STATUS reads 0x%08x with the clip of %s in the full output FIFO", value, name));
++    clear_saturated();
++    expect_status(STATUS_RUNNING, $sformatf("after a write of 1 while frame %0d waits for room", frame + 1));
++
++    // The output runs again and frames F + 1 and F + 2 follow, all matched in order.
++    set_input_limit(4 * (frame + 3));
++    stream_quiet();
++    out_hold_low = 1'b0;
++    wait_outputs(8 * (frame + 1));
++    wait_clk(2 * frame_cycles);
++    if (out_index != 8 * (frame + 1) || extra_count != 0)
++      check_fail($sformatf("%0d channel samples and %0d extra after the held output ran, expected %0d",
++                           out_index, extra_count, 8 * (frame + 1)));
++    reg_read(REG_STATUS, value);
++    if (value !== (STATUS_RUNNING | STATUS_SATURATED))
++      check_fail($sformatf("STATUS reads 0x%08x after frame %0d ran with the clip of %s", value, frame + 1,
++                           source_name(trial_words[first + 1])));
++    settle_saturated(SAT_SET);
++  endtask
++
 +  // Trials come in groups of one source and kind. A long group of lone clips
 +  // is searched for the collision, and a short one shows that its source sets
-+  // the bit.
++  // the bit. A held trial is a pair of the two parts in consecutive frames.
 +  task automatic run_trials();
 +    int group;
 +    bit seen;
 +    for (int first = 0; first < trial_count; first += group) begin
 +      group = 1;
-+      while (first + group < trial_count && trial_words[first + group][7:0] == trial_words[first][7:0])
++      while (first + group < trial_count && trial_words[first + group][7:0] == trial_words[first][7:0]
++             && trial_words[first + group][26:24] == trial_words[first][26:24])
 +        group++;
-+      if (trial_words[first][7:6] == 2'd2) begin
++      if (trial_words[first][7:6] == 2'd3) begin
++        group = 2;
++        held_trial(first);
++      end else if (trial_words[first][7:6] == 2'd2) begin
 +        for (int i = first; i < first + group; i++)
-+          minimum_trial(trial_words[i][31:8], source_name(trial_words[i]));
++          minimum_trial(trial_frame(trial_words[i]), source_name(trial_words[i]));
 +      end else if (group >= 16) begin
 +        collision_trials(first, group);
 +      end else begin
 +        for (int i = first; i < first + group; i++) begin
-+          lone_clip_trial(trial_words[i][31:8], 1'b0, 0, seen);
++          lone_clip_trial(trial_frame(trial_words[i]), 1'b0, 0, seen);
 +          if (!seen)
 +            check_fail({"a read at delay 0 missed the clip of ", source_name(trial_words[i])});
 +        end
@@ -467,7 +534,7 @@ diff -ruN a/tb/campbellite_chn_tb.sv b/tb/campbellite_chn_tb.sv
 +    load_case("saturation");
 +    set_watchdog(input_count / 2 + 8 * trial_count, 1);
 +    if (clip_count == 0 || clip_node != 32'h1000 || clip_frame < 3 || trial_count < 16
-+        || trial_words[0][31:8] <= clip_frame + 1 || burst_frame <= trial_words[trial_count - 1][31:8]
++        || trial_frame(trial_words[0]) <= clip_frame + 1 || burst_frame <= trial_frame(trial_words[trial_count - 1])
 +        || burst_frames < 4) begin
 +      check_fail("case saturation has no usable clips");
 +      return;
@@ -485,7 +552,7 @@ diff -ruN a/tb/campbellite_chn_tb.sv b/tb/campbellite_chn_tb.sv
 +    settle_saturated(SAT_SET);
 +
 +    // held through clean frames, and only its own bit clears it
-+    pause_at_frame(trial_words[0][31:8]);
++    pause_at_frame(trial_frame(trial_words[0]));
 +    expect_status(STATUS_RUNNING, "after the clean frames");
 +    reg_write(REG_STATUS, STATUS_ERROR);
 +    expect_status(STATUS_RUNNING, "after writing 1 to ERROR");
@@ -532,6 +599,10 @@ diff -ruN a/tb/campbellite_chn_tb.sv b/tb/campbellite_chn_tb.sv
 +    expect_status(0, "after writing 1 to SATURATED while stopped");
 +  endtask
 +
++  // Every task call is inlined, so the level cases share one call site.
++  string level_cases [6] = '{"saturation_level2", "saturation_splitter1", "saturation_level3",
++                             "saturation_splitter3", "saturation_splitter4", "saturation_splitter5"};
++
 +  // Trials at level two or three, then a clip of that level in the last
 +  // frame, which only the drain after STOP writes.
 +  task automatic test_level_clips(input string name);
@@ -541,10 +612,10 @@ diff -ruN a/tb/campbellite_chn_tb.sv b/tb/campbellite_chn_tb.sv
 +    load_case(name);
 +    set_watchdog(input_count / 2 + 8 * trial_count, 1);
 +    drain = params[31];
-+    usable = clip_count > 0 && trial_count >= 16 && drain[3:2] != 2'd0
-+             && drain[31:8] == input_count / 4 + drain[3:2] - 1;
++    usable = clip_count > 0 && trial_count >= 8 && drain[3:2] != 2'd0
++             && trial_frame(drain) == input_count / 4 + drain[3:2] - 1;
 +    for (int i = 0; i < trial_count && usable; i++)
-+      usable = trial_words[i][3:2] == drain[3:2];
++      usable = trial_words[i][3:2] == drain[3:2] && trial_words[i][26:24] == drain[26:24];
 +    if (!usable) begin
 +      check_fail({"case ", name, " has no usable clips"});
 +      return;
@@ -562,7 +633,7 @@ diff -ruN a/tb/campbellite_chn_tb.sv b/tb/campbellite_chn_tb.sv
 +    expect_status(STATUS_RUNNING, {"before the drain that writes the clip of ", source_name(drain)});
 +    finish_stream(STATUS_SATURATED);
 +    $display("clip of %s in engine frame %0d, after the last input frame: written in the drain after STOP",
-+             source_name(drain), drain[31:8]);
++             source_name(drain), trial_frame(drain));
 +    clear_saturated();
 +    expect_status(0, {"after the drain of ", name, " and a write of 1 to SATURATED"});
 +  endtask
@@ -570,7 +641,7 @@ diff -ruN a/tb/campbellite_chn_tb.sv b/tb/campbellite_chn_tb.sv
    initial begin
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
-@@ -1638,6 +2078,11 @@
+@@ -1638,6 +2149,11 @@
        "lmix_a": run_case("lmix_a", 1'b0);
        "lmix_b": run_case("lmix_b", 1'b0);
        "lmix_c": run_case("lmix_c", 1'b0);
@@ -582,14 +653,14 @@ diff -ruN a/tb/campbellite_chn_tb.sv b/tb/campbellite_chn_tb.sv
        "saturate": begin
          run_case("saturate", 1'b0);
          run_case("roundup", 1'b0);
-@@ -1649,6 +2094,11 @@
+@@ -1649,6 +2165,11 @@
        "collisions": test_collisions();
        "stop_start": test_stop_start();
        "past_switch": test_past_switch();
 +      "saturation": begin
 +        test_saturation();
-+        test_level_clips("saturation_level2");
-+        test_level_clips("saturation_level3");
++        foreach (level_cases[i])
++          test_level_clips(level_cases[i]);
 +      end
        default: check_fail({"unknown test ", test_name});
      endcase
