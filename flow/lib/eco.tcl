@@ -1,15 +1,75 @@
 # ECO stage: repair on extracted parasitics and an incremental route, in rounds
 source $::env(FLOW_LIB)/common.tcl
 
-read_db $results/5_2_route.odb
+set stage_reports $reports/5_3_eco
+file mkdir $stage_reports
+
+# rounds
+# Each round runs in a session of its own, from the last round's database
+# and parasitics. OpenROAD 26Q2 crashed in the second round's incremental
+# global route when both rounds shared one session (attempt G, round 2).
+# A further round follows while any pin is over its slew, capacitance or
+# fanout limit, while setup or hold fails, or while the spread that the
+# rounds read is over 0.45 ns, up to three rounds. This figure reads the
+# late arrivals with both corners loaded, about 0.05 ns over our clock-tree
+# script's at slow. A round's balance and hold repair judge new wires by
+# estimate, so a later round can end worse than an earlier one: the round
+# kept is the one with no violation and the least spread, or the last.
+if {![info exists ::env(ECO_ROUND)]} {
+    set summary [open $stage_reports/eco_summary.txt w]
+    puts $summary [format "%-7s %10s %10s %10s %10s %10s %10s %10s" round setup_wns hold_wns slew cap fanout spread_ns rerouted]
+    set max_rounds 3
+    set spread_goal 0.45
+    set kept ""
+    set kept_spread inf
+    for {set round 1} {1} {incr round} {
+        set ::env(ECO_ROUND) $round
+        exec openroad -no_init -no_splash -exit -threads $::env(THREADS) -log $results/logs/5_3_eco_round$round.log \
+            $::env(FLOW_LIB)/eco.tcl >@ stdout 2>@ stderr
+        set channel [open $stage_reports/eco_round$round.txt]
+        set figures [dict create {*}[read $channel]]
+        close $channel
+        dict set rounds $round $figures
+        dict with figures {
+            puts $summary [format "%-7d %10.3f %10.3f %10d %10d %10d %10.3f %10d" $round $setup $hold $slew $cap $fanout $spread $rerouted]
+            flush $summary
+            set clean [expr {$slew + $cap + $fanout == 0 && $setup >= 0 && $hold >= 0 && $violations == 0 && $antennas == 0}]
+        }
+        if {$clean && [dict get $figures spread] < $kept_spread} {
+            set kept $round
+            set kept_spread [dict get $figures spread]
+        }
+        if {($clean && [dict get $figures spread] <= $spread_goal) || $round == $max_rounds} break
+    }
+    if {$kept eq ""} {
+        set kept $round
+    }
+    file copy -force $results/5_3_eco_round$kept.odb $results/5_3_eco.odb
+    set sram_buffered 0
+    for {set index 1} {$index <= $kept} {incr index} {
+        incr sram_buffered [dict get $rounds $index sram_buffered]
+    }
+    puts $summary "rounds: $round"
+    puts $summary "round kept: $kept"
+    puts $summary "SRAM inputs buffered: $sram_buffered"
+    puts $summary "clock nets split at a column: [dict get $rounds 1 split]"
+    puts $summary "router DRC violations: [dict get $rounds $kept violations]"
+    puts $summary "antenna violations: [dict get $rounds $kept antennas]"
+    close $summary
+    exit
+}
+
+set round $::env(ECO_ROUND)
+if {$round == 1} {
+    read_db $results/5_2_route.odb
+} else {
+    read_db $results/5_3_eco_round[expr {$round - 1}].odb
+}
 read_corner_views
 read_constraints_with_tree
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -]
-
-set stage_reports $reports/5_3_eco
-file mkdir $stage_reports
 
 # parasitics
 # The routed wires are extracted as sign-off extracts them, one SPEF for
@@ -25,6 +85,10 @@ proc extract {name} {
     set ::env(EXTRACT_PREFIX) $results/$name
     exec openroad -no_init -no_splash -exit -threads $::env(THREADS) -log $results/logs/${name}_extract.log \
         $::env(FLOW_LIB)/eco_extract.tcl >@ stdout 2>@ stderr
+    read_extraction $name
+}
+proc read_extraction {name} {
+    global corners results
     foreach corner [dict keys $corners] {
         read_spef -corner $corner $results/${name}_$corner.spef
     }
@@ -33,7 +97,11 @@ proc extract {name} {
         read_spef -corner $corner $results/${name}_$corner.spef
     }
 }
-extract 5_3_eco_before
+if {$round == 1} {
+    extract 5_3_eco_before
+} else {
+    read_extraction 5_3_eco_round[expr {$round - 1}]
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -102,36 +170,39 @@ begin_round
 # Tree buffers on the long branches that the SRAM rows force are the ones
 # over it, so a buffer whose loads see more than 0.15 ns at the slow corner
 # is swapped for the largest one.
-set block [ord::get_db_block]
-set strong_buffer [[ord::get_db] findMaster sg13g2_buf_16]
-set clock_slew_limit 0.15
-set upsized 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver ""
-    set worst 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-            continue
-        }
-        set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max_rise]
-        if {$slew ne "" && $slew > $worst} {
-            set worst $slew
-        }
-    }
-    if {$driver eq "" || $worst <= $clock_slew_limit} continue
-    if {![string match sg13g2_buf_* [[$driver getMaster] getName]] || [$driver getMaster] eq $strong_buffer} continue
-    $driver swapMaster $strong_buffer
-    incr upsized
-}
-puts "clock buffers upsized for slew: $upsized"
-
-# Legalisation after the tree stage can still leave a tree buffer across a
-# masking column from its sinks (flow/lib/clock_nets.tcl).
 source $::env(FLOW_LIB)/clock_nets.tcl
-set split [split_clock_nets_at_columns clkbuf_eco_column sg13g2_buf_16]
-puts "clock nets split at a column: $split"
+set split 0
+if {$round == 1} {
+    set block [ord::get_db_block]
+    set strong_buffer [[ord::get_db] findMaster sg13g2_buf_16]
+    set clock_slew_limit 0.15
+    set upsized 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set worst 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                continue
+            }
+            set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max_rise]
+            if {$slew ne "" && $slew > $worst} {
+                set worst $slew
+            }
+        }
+        if {$driver eq "" || $worst <= $clock_slew_limit} continue
+        if {![string match sg13g2_buf_* [[$driver getMaster] getName]] || [$driver getMaster] eq $strong_buffer} continue
+        $driver swapMaster $strong_buffer
+        incr upsized
+    }
+    puts "clock buffers upsized for slew: $upsized"
+
+    # Legalisation after the tree stage can still leave a tree buffer
+    # across a masking column from its sinks (flow/lib/clock_nets.tcl).
+    set split [split_clock_nets_at_columns clkbuf_eco_column sg13g2_buf_16]
+    puts "clock nets split at a column: $split"
+}
 
 # SRAM inputs
 # The SRAMs limit the slew at their inputs to 0.595 ns at slow, where the
@@ -145,6 +216,7 @@ puts "clock nets split at a column: $split"
 set sram_slew_threshold 0.3
 set sram_buffer_master sg13g2_buf_4
 set sram_buffered 0
+set sram_index 0
 proc buffer_sram_inputs {} {
     global sram_slew_threshold sram_buffer_master sram_buffered
     set block [ord::get_db_block]
@@ -167,8 +239,11 @@ proc buffer_sram_inputs {} {
             set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
             if {$slew <= $sram_slew_threshold} continue
             lassign [beside_macro_pin $iterm [$master getWidth] [$master getHeight]] x y
-            set buffer [odb::dbInst_create $block $master sram_in_$sram_buffered]
-            set output [odb::dbNet_create $block sram_in_net_$sram_buffered]
+            while {[$block findInst sram_in_$::sram_index] ne "NULL" || [$block findNet sram_in_net_$::sram_index] ne "NULL"} {
+                incr ::sram_index
+            }
+            set buffer [odb::dbInst_create $block $master sram_in_$::sram_index]
+            set output [odb::dbNet_create $block sram_in_net_$::sram_index]
             [$buffer findITerm A] connect $net
             [$buffer findITerm X] connect $output
             $iterm disconnect
@@ -321,57 +396,18 @@ proc electrical_violations {file} {
     return [dict values $counts]
 }
 
-# rounds
-# Each round's database is written before it is extracted again. A further
-# round follows while any pin is over its slew, capacitance or fanout
-# limit, while setup or hold fails, or while the spread that the rounds
-# read is over 0.45 ns, up to three rounds. This figure reads the late
-# arrivals with both corners loaded, about 0.05 ns over our clock-tree
-# script's at slow. A round's balance and hold repair judge new wires by
-# estimate, so a later round can end worse than an earlier one: the round
-# kept is the one with no violation and the least spread, or the last.
-set summary [open $stage_reports/eco_summary.txt w]
-puts $summary [format "%-7s %10s %10s %10s %10s %10s %10s %10s" round setup_wns hold_wns slew cap fanout spread_ns rerouted]
-set max_rounds 3
-set spread_goal 0.45
-set kept ""
-set kept_spread inf
-for {set round 1} {1} {incr round} {
-    if {$round > 1} {
-        begin_round
-    }
-    set violations [eco_round $stage_reports]
-    if {![design_is_routed]} {
-        write_db $results/5_3_eco_failed.odb
-        error "the design has unrouted nets after round $round"
-    }
-    check_placement -verbose
-    set antennas [check_antennas -report_file $stage_reports/antennas.txt]
-    set round_violations($round) $violations
-    set round_antennas($round) $antennas
-    extract 5_3_eco_round$round
-    set counts [electrical_violations $stage_reports/electrical_round$round.txt]
-    set spread [clock_spread]
-    set setup [sta::worst_slack -max]
-    set hold [sta::worst_slack -min]
-    puts $summary [format "%-7d %10.3f %10.3f %10d %10d %10d %10.3f %10d" $round $setup $hold {*}$counts $spread $::rerouted]
-    flush $summary
-    set clean [expr {[tcl::mathop::+ {*}$counts] == 0 && $setup >= 0 && $hold >= 0 && $violations == 0 && $antennas == 0}]
-    if {$clean && $spread < $kept_spread} {
-        set kept $round
-        set kept_spread $spread
-    }
-    if {($clean && $spread <= $spread_goal) || $round == $max_rounds} break
+# this round
+set violations [eco_round $stage_reports]
+if {![design_is_routed]} {
+    write_db $results/5_3_eco_failed.odb
+    error "the design has unrouted nets after round $round"
 }
-if {$kept eq ""} {
-    set kept $round
-}
-file copy -force $results/5_3_eco_round$kept.odb $results/5_3_eco.odb
-
-puts $summary "rounds: $round"
-puts $summary "round kept: $kept"
-puts $summary "SRAM inputs buffered: $sram_buffered"
-puts $summary "clock nets split at a column: $split"
-puts $summary "router DRC violations: $round_violations($kept)"
-puts $summary "antenna violations: $round_antennas($kept)"
-close $summary
+check_placement -verbose
+set antennas [check_antennas -report_file $stage_reports/antennas_round$round.txt]
+extract 5_3_eco_round$round
+lassign [electrical_violations $stage_reports/electrical_round$round.txt] slew cap fanout
+set channel [open $stage_reports/eco_round$round.txt w]
+puts $channel [list setup [sta::worst_slack -max] hold [sta::worst_slack -min] slew $slew cap $cap fanout $fanout \
+    spread [clock_spread] rerouted $::rerouted violations $violations antennas $antennas \
+    sram_buffered $sram_buffered split $split]
+close $channel
