@@ -10,42 +10,49 @@ specified in the Campbellite-CHN interface, and its construction in the
 Campbellite-CHN plan.
 
 These notes describe release 1.1, which adds STATUS bit 5, SATURATED, to
-release 1.0 by an ECO on its placed and routed database. The ports, the
-outline, the pins and the placement of every release 1.0 cell are
-unchanged, so a chip that has placed release 1.0 takes release 1.1's views
-in its place. Figures are marked with the run that made them.
-Release-1.1 is ``make signoff`` from a clean clone, the ECO's database
-(the run record Release 1.1: the SATURATED ECO). Release 1.1 is not signed
-off: the ``record`` item of each configuration stands in
-``signoff/pending``, for the reason given there.
-``make ECO=saturation_flag integration-figures`` prints every figure of
-these notes from the ECO's build folder (``build/eco/saturation_flag/flow``)
-and its sign-off folder (``build/signoff/campbellite_chn_sat``).
+release 1.0.1 by an ECO on its placed and routed database. Release 1.0.1
+is release 1.0's design built by a repeatable flow. The ports, the outline
+and the pins are release 1.0's, and the ECO moves no release 1.0.1 cell,
+so a chip that has placed release 1.0 takes release 1.1's views in its
+place. Figures are marked with the run that made them. Rep-5 is ``make
+signoff`` from a clean clone of ``b8e22ac``, the build whose sign-off made
+the record. The release runs final-1 and final-2, clean clones of the
+release commit, wrote the same final databases, DEF and netlists as rep-5
+and signed off both configurations (run record Release 1.0.1: a repeatable
+base). ``make ECO=saturation_flag integration-figures`` prints every figure
+of these notes from the ECO's build folder
+(``build/eco/saturation_flag/flow``) and its sign-off folder
+(``build/signoff/campbellite_chn_sat``).
 
 Release 1.0.1
 -------------
 
-Release 1.0.1 will be release 1.0's design built by a repeatable flow
-(release notes). It is not released yet. ``make compare-views`` set the
-views of its current flow (attempt E, commit ``81ff75b``) beside release
-1.0's (route-9), and a chip that moves to release 1.0.1 can expect the
-following (``runs/excerpts/release_1_0_1/compare_views_attempt_e.txt``):
+Release 1.0.1 is release 1.0's design built by a repeatable flow, and
+release 1.1 is now built on it (release notes). ``make compare-views`` set
+rep-5's views beside those of attempt E, an earlier build of the same
+design that the views of release 1.0 (route-9) had already been compared
+with (``runs/excerpts/release_1_0_1/compare_views_attempt_e.txt`` and
+``compare_views_rep5.txt``). Against release 1.0, a chip that moves to
+release 1.0.1 can expect the following:
 
 - The outline, the ``OVERLAP`` polygon, all 178 pins and the obstructions
   are unchanged.
-- The antenna gate area of four pins changed: ``s_axis_tdata[13]`` and
-  ``s_axis_tdata[15]`` from 0.1092 to 0.1807 um2, ``scan_in[0]`` from
-  0.1092 to 0.2132 um2, and ``scan_in[5]`` from 0.2132 to 0.1092 um2.
-- The ``clk`` insertion delay (``max_clock_tree_path``) rises by up to
-  0.16 ns at slow (2.258 to 2.422 ns) and 0.06 ns at fast.
-- The largest input change is ``s_axis_tdata[13]``: its hold requirement
-  rises from 0.47 to 0.71 ns at fast and from 1.10 to 1.69 ns at slow, and
-  its setup requirement falls from -0.33 to -0.59 ns at fast.
-- The largest output change is ``m_axis_tdata[14]``: clock-to-output at
-  the table's largest load rises from 1.10 to 1.31 ns at fast and from 3.66
-  to 4.26 ns at slow.
-
-These figures are given again from the clean run that releases 1.0.1.
+- The antenna gate area of one pin changed: ``scan_in[0]`` from 0.1092 to
+  0.2132 um2. The three others that attempt E had changed are back at
+  release 1.0's values.
+- The ``clk`` insertion delay (``max_clock_tree_path``, rise) moves from
+  2.258 to 2.322 ns at slow and from 1.029 to 1.023 ns at fast, and the
+  earliest (``min_clock_tree_path``) from 1.805 to 1.966 ns at slow and
+  from 0.762 to 0.831 ns at fast, so the block's arrivals lie closer
+  together.
+- The largest input change against attempt E is ``scan_in[6]``: its hold
+  requirement rises from 0.40 to 1.17 ns at slow and from 0.33 to 0.55 ns
+  at fast (fall), and its setup requirement falls from 0.30 to -0.66 ns at
+  slow (rise). The shift budget of ``scan_in`` (minimum input delay 0 ns)
+  is still met, as sign-off's hold check of the shift mode shows.
+- The largest output change against attempt E is an improvement:
+  ``m_axis_tdata[16]`` clock-to-output at the table's largest load falls
+  from 4.25 to 3.65 ns at slow and from 1.30 to 1.06 ns at fast.
 
 Outline and placement
 ---------------------
@@ -88,12 +95,12 @@ Keep-out
 
 On the outer edges the block's rows stop 10 um inside the outline, so the
 chip's cells may be placed up to the outline. Along the two notch edges the
-rows run up to the edge itself, and the wells of the last cells can reach
-past it: nothing in the notch (release-1.1). The down-converter's
-own wells must keep the kit's NWell spacing between different nets (NW.b1,
-1.8 um) from the block's, so its cells stay at least 1.8 um plus that reach
-away from the notch edges. The chip's wires may run up to every edge on
-any layer outside the L.
+rows stop just short of the edge, one site from the west edge and 3.02 um
+below the south edge, so no well of the block reaches into the notch:
+nothing in the notch (rep-5). The down-converter's own wells must keep the
+kit's NWell spacing between different nets (NW.b1, 1.8 um) from the
+block's, so its cells stay at least 1.8 um away from the notch edges. The
+chip's wires may run up to every edge on any layer outside the L.
 
 Pins
 ----
@@ -116,30 +123,30 @@ that the chip can check the antenna ratio of the wire it adds.
      - Metal2
      - ``s_axis_tdata[31:0]``, ``s_axis_tvalid``, ``s_axis_tready``
        (34 pins)
-     - 34 pins on Metal2 from 1011.84 to 1210.08 um (release-1.1)
+     - 34 pins on Metal2 from 1011.84 to 1210.08 um (rep-5)
    * - West
      - Metal3
      - ``m_axis_tdata[31:0]``, ``m_axis_tdest[2:0]``, ``m_axis_tvalid``,
        ``m_axis_tready`` (37 pins)
-     - 37 pins on Metal3 from 840.00 to 947.94 um (release-1.1)
+     - 37 pins on Metal3 from 840.00 to 947.94 um (rep-5)
    * - South
      - Metal2
      - ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
        (18 pins)
-     - 18 pins on Metal2 from 1150.08 to 1184.16 um (release-1.1)
+     - 18 pins on Metal2 from 1150.08 to 1184.16 um (rep-5)
    * - South
      - Metal2
      - ``clk``, ``rst_n``
-     - 2 pins on Metal2 from 1210.08 to 1218.24 um (release-1.1)
+     - 2 pins on Metal2 from 1210.08 to 1218.24 um (rep-5)
    * - South
      - Metal2
      - ``cfg_clk``, ``cfg_rst_n``
-     - 2 pins on Metal2 from 1225.92 to 1234.08 um (release-1.1)
+     - 2 pins on Metal2 from 1225.92 to 1234.08 um (rep-5)
    * - South
      - Metal2
      - ``reg_req``, ``reg_we``, ``reg_addr[15:0]``, ``reg_wdata[31:0]``,
        ``reg_ack``, ``reg_rdata[31:0]`` (83 pins)
-     - 83 pins on Metal2 from 1245.12 to 1490.88 um (release-1.1)
+     - 83 pins on Metal2 from 1245.12 to 1490.88 um (rep-5)
    * - Whole L
      - TopMetal1
      - ``VDD``, ``VSS``
@@ -150,8 +157,8 @@ Power
 
 ``VDD`` and ``VSS`` are vertical TopMetal1 straps, 2.2 um wide at a pitch
 of 75.6 um per rail, which are both the block's grid and its supply pins.
-Release-1.1 has 22 straps of each rail. Their number follows from the outline
-and the pitch alone. The chip's grid on TopMetal2 runs across them and
+The block has 22 straps of each rail (rep-5). Their number follows from the
+outline and the pitch alone. The chip's grid on TopMetal2 runs across them and
 connects with TopVia2. Inside the block the cell rails on Metal1 connect
 straight up to the straps, and each SRAM has its own Metal5 straps.
 
@@ -169,13 +176,13 @@ power of the sustained workload, and the chip's grid may use the rest of the
      - ``VDD``
      - ``VSS``
    * - Block's own drop
-     - 1.36 mV (0.11%) at 1.2 V, 34.6 mV left to the chip's grid of 36 mV (release-1.1)
-     - 1.62 mV (0.14%) at 1.2 V, 34.4 mV left to the chip's grid of 36 mV (release-1.1)
+     - 1.28 mV (0.11%) at 1.2 V, 34.7 mV left to the chip's grid of 36 mV (rep-5)
+     - 1.29 mV (0.11%) at 1.2 V, 34.7 mV left to the chip's grid of 36 mV (rep-5)
    * - Left to the chip's grid
      - 36 mV less the block's drop, printed with it
      - 36 mV less the block's drop, printed with it
 
-Power on the sustained workload at the typical corner is 40.2 mW (release-1.1) per copy and 160.8 mW (release-1.1) for the four copies. The chip's grid must carry four times one
+Power on the sustained workload at the typical corner is 40.3 mW (rep-5) per copy and 161.4 mW (rep-5) for the four copies. The chip's grid must carry four times one
 copy's current, and the copies share its drop where their feeds overlap.
 
 Clocks and resets
@@ -216,20 +223,23 @@ on the extracted parasitics of each corner.
      - Typical
      - Fast
    * - ``clk``
-     - mean 2.519 ns, 2.252 to 2.645 ns over 4077 sinks, spread 0.393 ns (release-1.1)
-     - mean 1.548 ns, 1.393 to 1.675 ns over 4077 sinks, spread 0.282 ns (release-1.1)
-     - mean 1.006 ns, 0.906 to 1.119 ns over 4077 sinks, spread 0.213 ns (release-1.1)
+     - mean 2.647 ns, 2.467 to 2.822 ns over 4077 sinks, spread 0.355 ns (rep-5)
+     - mean 1.627 ns, 1.508 to 1.768 ns over 4077 sinks, spread 0.260 ns (rep-5)
+     - mean 1.056 ns, 0.975 to 1.167 ns over 4077 sinks, spread 0.192 ns (rep-5)
    * - ``cfg_clk``
-     - mean 0.560 ns, 0.555 to 0.566 ns over 90 sinks, spread 0.011 ns (release-1.1)
-     - mean 0.345 ns, 0.339 to 0.351 ns over 90 sinks, spread 0.011 ns (release-1.1)
-     - mean 0.221 ns, 0.215 to 0.227 ns over 90 sinks, spread 0.012 ns (release-1.1)
+     - mean 0.568 ns, 0.562 to 0.575 ns over 90 sinks, spread 0.012 ns (rep-5)
+     - mean 0.349 ns, 0.345 to 0.354 ns over 90 sinks, spread 0.009 ns (rep-5)
+     - mean 0.224 ns, 0.220 to 0.228 ns over 90 sinks, spread 0.008 ns (rep-5)
 
-The Liberty views give the same insertion delay as ``min_clock_tree_path``
-and ``max_clock_tree_path`` arcs on ``clk`` and ``cfg_clk``, without the
-derates (keys ``view.CORNER.insertion.CLOCK``). The chip's clock tree should
+The Liberty views give the insertion delay as ``min_clock_tree_path``
+and ``max_clock_tree_path`` arcs on ``clk`` and ``cfg_clk``, nominal (keys
+``view.CORNER.insertion.CLOCK``). At slow they read 1.970 to 2.325 ns on
+``clk`` (rep-5), 0.497 ns under the table above, mainly because the views
+are written without the driving cell that the SDC puts on the clock ports.
+The chip's own driver takes its place. The chip's clock tree should
 balance the block to its mean arrival, because the port budgets below count
 from it. The spread of ``clk`` is within our own bar of 0.5 ns at every
-corner in release-1.1 (0.393 ns at slow).
+corner in rep-5 (0.355 ns at slow).
 
 ``rst_n`` must stay low for at least four ``clk`` cycles with ``clk``
 running, and ``cfg_rst_n`` for at least four ``cfg_clk`` cycles with
@@ -273,8 +283,8 @@ The chip must read the views as follows:
 
 ``make check-views`` times the final netlist flat in OpenSTA with each
 corner's SPEF and holds every setup, hold and clock-to-output of the views
-to it within 20 ps. In release-1.1 the worst difference was 3.7 ps at slow,
-3.8 ps at typical and 3.6 ps at fast, over 680 figures at each corner.
+to it within 20 ps. In rep-5 the worst difference was 3.9 ps at slow,
+3.7 ps at typical and 3.7 ps at fast, over 680 figures at each corner.
 
 The block was closed against the port budgets below. A budget is the part
 of the period that the chip may use outside the block, counted from the
@@ -334,8 +344,8 @@ at the block's ``clk`` pin, together with the block's registers, has 2.8 ns
 from its clock edge to the pins, clock-to-output and wire included. The
 worst setup, hold and clock-to-output of each interface in the views are
 printed under the keys ``view.CORNER.INTERFACE.CHECK``, for the stream input
-at slow -0.446 ns at s_axis_tvalid to clk (release-1.1) and
-1.421 ns at s_axis_tvalid to clk (release-1.1), both against
+at slow -0.652 ns at s_axis_tvalid to clk (rep-5) and
+1.529 ns at s_axis_tvalid to clk (rep-5), both against
 the ``clk`` edge at the pin.
 
 The SDC that the block was signed off with is written to the views for
@@ -393,7 +403,7 @@ Chain  Clock        Flops
 7      ``cfg_clk``  90
 =====  ===========  ======
 
-The lengths come from ``make scan-sim`` on release-1.1, which shifted a walking
+The lengths come from ``make scan-sim`` on rep-5, which shifted a walking
 one and a PRBS-15 pattern through every chain at 40 ns.
 
 .. list-table::
@@ -423,7 +433,10 @@ Views
 -----
 
 ``make views`` builds every view from the final routed database into
-``build/flow/campbellite_chn/views/``. None is committed.
+``build/flow/campbellite_chn/views/``, and ``make ECO=saturation_flag
+views`` builds release 1.1's into
+``build/eco/saturation_flag/flow/campbellite_chn/views/``. None is
+committed.
 
 .. list-table::
    :header-rows: 1
@@ -456,6 +469,6 @@ Views
 
 ``make check-views`` checks the LEF and GDS against the settings of the
 block and the Liberty views against each other and against the flat block.
-In release-1.1 every check passed. The rows stop one site short of the
+In rep-5 every check passed. The rows stop one site short of the
 notch's west edge, so no well reaches into it, and the boundary layer 189/4
 is drawn as the L.

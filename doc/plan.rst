@@ -422,7 +422,13 @@ Three steps follow the tree builder in the tree stage
   (``reports/5_1_grt/clock_balance.txt``). No register changes clock gate,
   and no buffer is fed from a net across or over a masking column.
 * Each ECO round does the same once more on the last extraction, before
-  repair. Buffers that a move leaves without load are removed.
+  repair. It first takes each clock gate on the ungated tree as one
+  subtree, fed by its clock pin, since the pass within the trees cannot
+  move a gate's registers together, and after the pass it gives a register
+  that hangs early on a tree net above the leaves a chain of its own.
+  Buffers that a move leaves without load are removed. A round routes
+  again only the nets that it changed, so the next round measures the same
+  clock wires, and it runs in a session of its own.
 
 Our own bar for the spread of register arrivals is 0.5 ns on ``clk`` and
 0.3 ns on ``cfg_clk`` at every corner (``make clock-tree``). Sign-off holds

@@ -32,22 +32,25 @@ search checks at the ports that a read and a write raised alike reach
 Release 1.1 was first built on release 1.0's database (run release-1.1,
 commit ``4566983``). That run passed every check but ``record`` in both
 configurations, because its base took the other of the two databases that
-release 1.0's tree stage can give. On the release 1.0.1 flow (attempt E)
-the same ECO added 447 cells and routed 787 nets again, moved no base cell,
-and passed every check but ``record``, new trials included. It is not
-signed off.
+release 1.0's tree stage can give. Release 1.1 is now built on release
+1.0.1 and signed off at commit ``6d23884`` (runs final-1 and final-2).
+The ECO is unchanged. It added 446 cells, moved none and routed 1,054 nets
+again, as sign-off counts them. Its bench also drives clips through every
+splitter of levels two and three, searches the collision on a level-two
+bank write and writes a clip into a full output FIFO.
 
-The ECO against the base, as sign-off's ``frozen`` check counts it, with
-the bounds that the ECO plan set before the first run, in run release-1.1:
+The ECO against its base, as sign-off's ``frozen`` check counts it, with
+the bounds that the ECO plan set before the first run, in run release-1.1
+on release 1.0 and in final-1 on release 1.0.1:
 
-=====================================  ===============  ============
-Frozen figure                          Bound            Release 1.1
-=====================================  ===============  ============
-Cells added                            at most 510      446
-Cells moved, removed or resized        none             none
-Nets routed again                      at most 1,500    1,045
-Pins, pin order, outline, placement    unchanged        unchanged
-=====================================  ===============  ============
+=====================================  ===============  ==============  ===========
+Frozen figure                          Bound            On release 1.0  Release 1.1
+=====================================  ===============  ==============  ===========
+Cells added                            at most 510      446             446
+Cells moved, removed or resized        none             none            none
+Nets routed again                      at most 1,500    1,045           1,054
+Pins, pin order, outline, placement    unchanged        unchanged       unchanged
+=====================================  ===============  ==============  ===========
 
 Release 1.0.1
 -------------
@@ -62,17 +65,18 @@ after the tree (run record Release 1.0.1: a repeatable base).
 Without it, the first repeatable build missed setup by 0.114 ns on a net
 that crossed a masking column unbuffered, and the ``clk`` spread rose to
 0.692 ns. Nets that still cross a column after legalisation now get their
-buffer, and the ECO stage balances the clock tree again on extracted
-parasitics in each round, since the balance at global route cannot see how
-a clock wire is taken over a column. The RTL, constraints, floorplan, pins,
-outline, power grid and limits are release 1.0's.
+buffer. The ECO stage balances the clock tree again on extracted parasitics
+in each round, clock gates included, and routes again only the nets that a
+round changed, so the clock wires that the balance measured stay in place.
+The RTL, constraints, floorplan, pins, outline, power grid and limits are
+release 1.0's.
 
-Release 1.0.1 is not released yet. The flow of ``81ff75b`` passes every
-sign-off check but ``record`` (setup +0.195 ns, hold +0.054 ns, attempt E),
-repeats every stage's database in a clean clone (rep-3), and carries the
-release 1.1 ECO within its bounds. Its ``clk`` spread is 0.581 ns at slow,
-over our bar of 0.5 ns, and the record is still release 1.0's. Both stand
-in ``signoff/pending``.
+Release 1.0.1 is signed off at commit ``6d23884`` (runs final-1 and
+final-2): setup +0.135 ns at slow, hold +0.082 ns at fast, and a ``clk``
+spread of 0.356 ns at slow against release 1.0's 0.452 ns. Its record was
+made by a clean run of ``b8e22ac`` (rep-5). For the chip, the outline, the
+pins and the obstructions are release 1.0's, and the timing views moved as
+the integration notes give in section Release 1.0.1.
 
 Release 1.0
 -----------

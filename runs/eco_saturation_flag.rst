@@ -422,3 +422,31 @@ with the output held, at splitter 6. Runs ``stop_start`` and
 ``backpressure`` also fill the output FIFO, but without a clip, and no
 trial writes a clip in the first two frames after START while the FIFO
 holds a previous run's samples.
+
+Release 1.1 on release 1.0.1
+----------------------------
+
+The ECO ran unchanged on release 1.0.1's final database in rep-5 and in
+the release runs final-1 and final-2, with the trials above in its bench.
+Its summary in final-1:
+
+.. code-block:: text
+
+   round    setup_wns   hold_wns   eco_hold     slew      cap   fanout    added
+   1            0.128      0.082      0.193        0        0       39      408
+   2            0.130      0.082      0.193        0        0        0      447
+   cells added: 447
+   base cells moved: 0
+   base cells resized: 0
+   base cells removed: 0
+   nets routed again: 785
+   router DRC violations: 0
+   antenna violations: 0
+
+The script's own counts are 447 cells and 785 nets. Sign-off's ``frozen``
+check counted 446 cells added, none moved, removed or resized, and 1,054
+nets routed again, within the bounds of 510 and 1,500. The two counts are
+made differently and were not reconciled. Both release runs ended
+``SIGNOFF PASS campbellite_chn_sat: 31 passed`` with setup +0.129 ns and
+hold +0.082 ns, and wrote the same final database (run
+record Release 1.0.1: a repeatable base).

@@ -51,6 +51,20 @@ input database, each run in a folder of its own, and hashes what it writes.
      - attempt E with a chain ahead of each early register that hangs
        straight on a tree net above the leaves; taken out again in
        ``f1ff6ed``
+   * - rep-4
+     - ``fcdc7b9``
+     - attempt E's flow from a clean clone on a new machine
+   * - attempt G
+     - ``bfd2707`` to ``b8e22ac``
+     - ECO rounds that route only the nets they touch, chains ahead of lone
+       early registers, clock gates balanced as a whole, each round in a
+       session of its own; built on rep-4's routed database
+   * - rep-5
+     - ``b8e22ac``
+     - attempt G's flow from a clean clone, whose sign-off made the record
+   * - final-1, final-2
+     - 6d23884
+     - rep-5's flow with the record, side by side
 
 The tool fault
 --------------
@@ -131,7 +145,10 @@ hashes (``scripts/stage_hashes.sh``). The flow of ``81ff75b`` repeats in
 the same way. Rep-3, a clean clone of it, and attempt E, which ran its ECO
 and final stages on attempt B's routed database, wrote the same databases,
 DEF and netlist from synthesis to the final stage, ``5_1_grt.odb`` again
-aside (``stage_hashes_rep3_attempt_e.txt``).
+aside (``stage_hashes_rep3_attempt_e.txt``). Rep-4, a clean clone of
+``fcdc7b9`` (the same flow) on a new machine of the same kind, wrote rep-3's
+databases, DEF and netlist at every stage, ``5_1_grt.odb`` included, and
+ended with rep-3's sign-off verdicts and figures (``stage_hashes_rep4.txt``).
 
 What the repeatable base missed
 -------------------------------
@@ -239,50 +256,6 @@ column. The release 1.1 ECO ran on it unchanged within its bounds: 447
 cells added, none moved, removed or resized, and 787 nets routed again
 (``eco_summary_sat_attempt_e.txt``).
 
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Release 1.0 (route-9)
-     - rep-1
-     - Attempt E
-   * - Setup slack at slow (ns)
-     - +0.141
-     - -0.114
-     - +0.195
-   * - Hold slack at fast (ns)
-     - +0.035
-     - +0.010
-     - +0.054
-   * - ``clk`` spread at slow (ns)
-     - 0.452
-     - 0.692
-     - 0.581
-   * - Placed cells
-     - 38,143
-     - 38,234
-     - 38,287
-   * - Cell area (um2)
-     - 595,279
-     - 596,881
-     - 596,811
-   * - Wire (m)
-     - 1.866
-     - 1.880
-     - 1.871
-   * - Power on the workload, typical (mW)
-     - 40.1
-     - 40.4
-     - 40.3
-   * - Endpoints under exceptions
-     - 1,882
-     - 1,892
-     - 1,884
-   * - Clock slew at clock pins, typical (ps)
-     - 94
-     - 87
-     - 86
-
 Attempt F gave each register that hangs straight on a tree net above the
 leaves, and is early by more than 0.1 ns, a chain of its own in each ECO
 round (24 in the first). Its second round read a spread of 0.398 ns with
@@ -293,25 +266,187 @@ The change was taken out again. The rounds show that a round's reroute
 moves the spread by as much as the balance gains, so a round that is run
 for one electrical violation can undo it.
 
+Attempt G
+---------
+
+Attempt G is the third attempt on the spread. It keeps the clock wires that
+the balance has measured, and it balances the trees behind clock gates as a
+whole. Each of its steps was judged on rep-4's routed database, which is
+rep-3's and attempt E's to the byte (below).
+
+The first step (``bfd2707``) routes again, in each ECO round, only the nets
+whose pins the round changed or whose cells it moved or resized. Every other
+net, clock nets among them, keeps its wires. Extraction drops the router's
+patches from the wires that it reads, so each round's database is now
+written first and extracted in a session of its own, as the release 1.1
+ECO already did. Attempt F's chains ahead of lone early registers came back
+with it. Its one round routed 1,703 nets again with no router violation and
+no electrical violation, so no second round followed, but it ended with hold
+at -0.038 ns and a spread of 0.640 ns as the rounds read it. At slow, as our
+clock-tree script reads it, the registers' clock arrivals ran from 2.437 to
+3.047 ns, mean 2.649 ns, and the 20 latest (3.034 to 3.047 ns) all sat
+behind one clock gate:
+
+.. code-block:: text
+
+     4    0.084    0.094    0.424    9.433 ^ clkbuf_leaf_13_clk/X (sg13g2_buf_8)
+     2    0.031    0.046    0.139    9.572 ^ delaybuf_18_clk/X (sg13g2_buf_8)
+     1    0.006    0.027    0.099    9.671 ^ delaybuf_19_clk/X (sg13g2_buf_8)
+     1    0.010    0.083    0.155    9.826 ^ u_engine.u_gather.u_mask_second_gate.u_cell/GCLK (sg13g2_slgcp_1)
+     8    0.152    0.139    0.191   10.017 ^ clkbuf_0_u_engine.u_gather.mask_second_clk/X (sg13g2_buf_8)
+
+The tree builder had put the ``mask_second`` gate behind two delay buffers,
+and the balance had hung a column buffer on ``clknet_leaf_13_clk``, which
+slowed it to 0.424 ns. The balance moves subtrees only within a gate's own
+tree, so no move could bring the gate's registers forward together. This
+was also attempt E's latest group (2.84 ns).
+
+The second step (``82aa793``) balances each gate on the ungated tree as one
+subtree, by its clock input, before the balance within the trees, and leaves
+the trees of the gates that it changed to the next round. It moved the
+``mask_second`` gate past its two delay buffers and two output-word gates to
+earlier nets. Rounds now also continue while setup or hold fails or while
+the spread that the rounds read is over 0.45 ns, up to three, and the round
+with no violation and the least spread is kept. Its first round read a
+spread of 0.465 ns, 0.443 ns at slow by our script's measure, with hold at
+-0.043 ns. The second round crashed OpenROAD (signal 11) in its incremental
+global route, the second in one session. The third step (``b8e22ac``)
+therefore runs each round in a session of its own, from the last round's
+database and parasitics. Its second round, run from the first round's
+database, routed 410 nets again and ended clean:
+
+.. code-block:: text
+
+   round    setup_wns   hold_wns       slew        cap     fanout  spread_ns   rerouted
+   1            0.148     -0.043          0          0          0      0.465       1653
+   2            0.134      0.082          0          0          0      0.307        410
+   rounds: 2
+   round kept: 2
+
+Rep-5, a clean clone of ``b8e22ac``, wrote the same databases, DEF and
+netlist as attempt G from synthesis to the final stage
+(``stage_hashes_rep5.txt``), with ``5_1_grt.odb`` again the only one that
+differs from rep-4's. Its sign-off passed every check but ``record``, whose
+only failing item was the pending row for ``excepted_endpoints``, since the
+block now has release 1.0's 1,882 again. Our clock-tree script read a
+``clk`` spread of 0.356 ns at slow. Rep-5's sign-off then made the record
+of both configurations (``signoff run --record``), the pending list was
+emptied, and final-1 and final-2 were run from it (below).
+
+The release runs
+----------------
+
+Final-1 and final-2 are ``make signoff`` in two clean clones of
+``6d23884``, rep-5's flow with the new record and an empty pending
+list, each with its own empty build folder on 8 threads, started together
+and run side by side. Both ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS campbellite_chn: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS campbellite_chn_sat: 31 passed; not applicable: rebuilt, levels, faults
+   make signoff: 18 passed, 0 open, 0 failed
+
+Their final databases, DEF and netlists are the same, for release 1.0.1
+and for release 1.1, and the same as rep-5's (``stage_hashes_final.txt``).
+So is every stage's database but one: ``5_1_grt.odb`` again took one of
+its two forms in final-1 and the other in final-2, and the routed databases
+written from them are the same. The GDS files were not compared, because
+their date fields differ between any two runs.
+
+Before and after
+----------------
+
+Sign-off figures, with the ``clk`` spread from our clock-tree script. Rep-1
+and attempt E are the first repeatable build and the best of the earlier
+attempts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (route-9)
+     - rep-1
+     - Attempt E
+     - Release 1.0.1 (final-1)
+     - Release 1.1 (final-1)
+   * - Setup slack at slow (ns)
+     - +0.141
+     - -0.114
+     - +0.195
+     - +0.135
+     - +0.129
+   * - Hold slack at fast (ns)
+     - +0.035
+     - +0.010
+     - +0.054
+     - +0.082
+     - +0.082
+   * - ``clk`` spread at slow (ns)
+     - 0.452
+     - 0.692
+     - 0.581
+     - 0.356
+     - 0.355
+   * - Placed cells
+     - 38,143
+     - 38,234
+     - 38,287
+     - 38,107
+     - 38,554
+   * - Cell area (um2)
+     - 595,279
+     - 596,881
+     - 596,811
+     - 595,063
+     - 598,797
+   * - Wire (m)
+     - 1.866
+     - 1.880
+     - 1.871
+     - 1.855
+     - 1.874
+   * - Power on the workload, typical (mW)
+     - 40.1
+     - 40.4
+     - 40.3
+     - 40.3
+     - 40.3
+   * - Endpoints under exceptions
+     - 1,882
+     - 1,892
+     - 1,884
+     - 1,882
+     - 1,888
+   * - Clock slew at clock pins, typical (ps)
+     - 94
+     - 87
+     - 86
+     - 95
+     - 95
+   * - Hold cells
+     - 1,269
+     - 1,289
+     - 1,327
+     - 1,287
+     - 1,287
+
 Not run or not closed
 ---------------------
 
-- The ``clk`` spread misses our bar: 0.581 ns at slow in attempt E and
-  rep-3. Two well-founded attempts on it (the one-side rule with the ECO's
-  balance, attempt E, and lone registers, attempt F) have not closed it. It
-  stands in ``signoff/pending``. The next step is an ECO that does not
-  reroute clock nets in a round run for a signal net's violation.
-- ``record`` was not made again, because the flow is still to change for
-  the spread. The base's ``excepted_endpoints`` (1,884 against 1,882) stands
-  in ``signoff/pending``.
-- Release 1.1 on attempt E's base is not signed off. Its sign-off, with
-  the new trials of level two and three, the drain and the FIFO-path
-  collision in the bench and the gate-level runs, ended ``SIGNOFF OPEN
-  campbellite_chn_sat: 30 passed; open: record`` (setup +0.190 ns, hold
-  +0.053 ns, ``excepted_endpoints`` 1,890 against 1,888,
-  ``signoff_sat_attempt_e.txt``). The two clean runs of one commit that
-  the release needs have not been made.
-- ``5_1_grt.odb`` differs between runs in 791 bytes that no later stage
-  reads; not traced.
+- ``5_1_grt.odb`` takes one of two forms between runs, 791 bytes apart,
+  while its DEF, its guides and the routed database that the next stage
+  writes from it are the same. Rep-3 and rep-4 wrote one form, attempt E,
+  attempt G and rep-5 the other. It was not traced.
+- The crash of OpenROAD in a second incremental global route in one
+  session was not reduced to a small case. Each ECO round now runs in a
+  session of its own, which costs a database read and an extraction read
+  per round.
+- The rounds' own spread figure reads late arrivals with both corners
+  loaded, about 0.05 ns over our clock-tree script's. The goal of 0.45 ns
+  that ends the rounds is set in that figure.
+- The scan input ``scan_in[6]`` has a hold requirement of 1.17 ns at slow
+  in its Liberty view, 0.77 ns more than attempt E's. The shift budget is
+  met, but the chip's scan source sees the larger figure.
 - The sixth run of the tree session with address randomisation off was
   lost.

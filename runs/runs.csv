@@ -28,3 +28,7 @@ release-1.1-signoff,4566983,signoff,1668x1112,8,38652,599841,61.4,0.189,0.000,0.
 rep-1-signoff,f9986a8,signoff,1668x1112,8,38234,596881,61.1,-0.114,-0.114,0.010,0,0,1289,21034,runs/release_1_0_1.rst
 attempt-e-signoff,81ff75b,signoff,1668x1112,8,38287,596811,61.1,0.195,0.000,0.054,0,0,1327,21669,runs/release_1_0_1.rst
 rep-3-signoff,81ff75b,signoff,1668x1112,8,38287,596811,61.1,0.195,0.000,0.054,0,0,1327,21669,runs/release_1_0_1.rst
+rep-4-signoff,fcdc7b9,signoff,1668x1112,8,38287,596811,61.1,0.195,0.000,0.054,0,0,1327,21669,runs/release_1_0_1.rst
+rep-5-signoff,b8e22ac,signoff,1668x1112,8,38107,595063,60.9,0.135,0.000,0.082,0,0,1287,21016,runs/release_1_0_1.rst
+final-1-signoff,6d23884,signoff,1668x1112,8,38107,595063,60.9,0.135,0.000,0.082,0,0,1287,21016,runs/release_1_0_1.rst
+final-2-signoff,6d23884,signoff,1668x1112,8,38107,595063,60.9,0.135,0.000,0.082,0,0,1287,21016,runs/release_1_0_1.rst

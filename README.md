@@ -7,7 +7,7 @@ eight multiply lanes and eight SRAMs. It is hardened as a flat macro on IHP
 SG13G2 at 133 MHz: an L-shaped block with two clocks, full scan and clock
 gating, placed four times by the chip.
 
-![Routed layout of release 1.1 on release 1.0](doc/images/routed.png)
+![Routed layout of release 1.1](doc/images/routed.png)
 
 The picture shows the routed block of release 1.1 on its 1668 x 1112 um
 outline. The north-east notch is kept empty for the down-converter. The
@@ -19,65 +19,50 @@ spread through the engine's rows and do not show at this scale.
 
 ## Status
 
-Release 1.0 (commit `7383a0b`, figures from route-9, a clean checkout of
-`974d732`) is signed off: `SIGNOFF PASS campbellite_chn: 30 passed`, with
-every check of our own passing. Release 1.1, SATURATED as an ECO on it, and
-release 1.0.1, the same design built repeatably, are not yet signed off
-(doc/release_notes.rst).
+Release 1.0.1 and release 1.1 are signed off at commit `6d23884`.
+Two `make signoff` runs from two clean clones of that commit, final-1 and
+final-2, side by side on 8 threads each, ended `SIGNOFF PASS
+campbellite_chn: 30 passed` and `SIGNOFF PASS campbellite_chn_sat: 31
+passed`, with every check of our own passing, and wrote the same
+databases, DEF and netlists for both (run record Release 1.0.1: a
+repeatable base). `signoff/pending` is empty.
 
-Release 1.0's flow could give two databases from one input, so release 1.1
-could not be recorded once for every clean checkout. The current flow leaves
-out the command behind it (`optimize_mirroring`), and two builds of it write
-the same databases, DEF and netlists, apart from one global-route file whose
-difference no later stage reads (run record Release 1.0.1: a repeatable
-base). Without it, the
-block first missed setup and the clock spread. The crossing buffers after
-legalisation and the ECO stage's clock balance on extracted parasitics
-closed setup. The spread is still over our bar.
+Release 1.0.1 is release 1.0's design built by a flow that gives one
+result from every clean checkout. Release 1.0's placement and tree stages
+called `optimize_mirroring`, which in the installed OpenROAD visits nets
+of equal wirelength in heap-address order. It is left out, and the clock
+spread that this cost was won back in the ECO stage. Release 1.1 adds
+STATUS bit 5, SATURATED, as a functional ECO on release 1.0.1's final
+database (doc/release_notes.rst).
 
-Open:
-
-- `clk` spread 0.581 ns at slow against our bar of 0.5 ns (attempt E);
-  the earliest register hangs straight on a mid-level tree net and the
-  latest behind a column's split buffer.
-- `record` for both configurations (`signoff/pending`): the record is
-  release 1.0's and 1.1's until a clean run of the final flow records it.
-- Release 1.1 on the repeatable base (attempt E) passed every check but
-  `record` (`SIGNOFF OPEN campbellite_chn_sat: 30 passed; open: record`),
-  with the new clip trials at levels two and three, in the drain and on
-  the FIFO path. It is not signed off.
-- Not checked by sign-off, by its own notes: layer density, glitch power
-  and the insides of the SRAMs, which are the kit's black boxes.
+Not checked by sign-off, by its own notes: layer density, glitch power and
+the insides of the SRAMs, which are the kit's black boxes.
 
 ## Targets and results
 
-The measured figures are attempt E's, a build of commit `81ff75b`'s flow
-from attempt B's routed database (run record Release 1.0.1), and release
-1.0's route-9 for comparison. Sign-off ran whole on attempt E and ended
-`SIGNOFF OPEN campbellite_chn: 29 passed; open: record`. Rep-3, a clean
-clone of `81ff75b`, wrote the same final database and gave the same
-sign-off figures.
+Release 1.0.1 and 1.1 figures are final-1's. Release 1.0's are route-9's.
 
-| Target | Requirement | Release 1.0.1 flow (attempt E) | Release 1.0 (route-9) |
-|---|---|---|---|
-| Throughput | one input per 256/LANES cycles, one channel sample per 128/LANES | LANES = 8: 32 and 16 cycles | the same |
-| Bit-exact against the model | every channel sample | every bench run, on RTL and the final netlist | the same |
-| Coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 100%, 99.7%; 29 of 30 and 20 of 20 | the same |
-| Size | about 32,000 cells | 32,446 after synthesis, 38,287 placed | 32,446 and 38,143 |
-| Compute clock | 7.518 ns at slow, 1.08 V, 125 C, 5% OCV | setup +0.195 ns | +0.141 ns |
-| Hold | every corner, both modes | +0.054 ns, at fast | +0.035 ns |
-| Clock pins | 150 ps of slew at typical; port registers within 500 ps of the mean | 86 ps; 186 ps | 94 ps; 218 ps |
-| Slew, capacitance, fanout | the Liberty limits | met | met |
-| Clock spread | our bar: 0.5 ns on `clk`, 0.3 ns on `cfg_clk` | **0.581 ns** and 0.010 ns at slow | 0.452 and 0.008 ns |
-| Utilisation | 52% at the start, of the area that macros and halos leave free | 51.7%, and 61.1% final | 51.7% and 60.9% |
-| Outline | L, bounding box 1.5:1, notch 40% x 45% | 1668 x 1112 um, notch 667.2 x 500.4 um | the same |
-| Routing | no overflow at global route, clean detailed route | 0 overflow; 0 router violations | the same |
-| DRC and LVS | clean | clean | clean |
-| Power and IR drop | drop within 3% on each rail | 40.3 mW on the workload at typical; 1.29 mV | 40.1 mW; 1.66 mV |
-| Hand-off views | each Liberty view within 20 ps of the flat block | `make check-views` passed | passed |
+| Target | Requirement | Release 1.0.1 | Release 1.1 | Release 1.0 |
+|---|---|---|---|---|
+| Throughput | one input per 256/LANES cycles, one channel sample per 128/LANES | LANES = 8: 32 and 16 cycles | the same | the same |
+| Bit-exact against the model | every channel sample | every bench run, on RTL and the final netlist | the same | the same |
+| Coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 100%, 99.7%; 29 of 30 and 20 of 20 | 100%, 99.7%; 29 of 30 and 20 of 20 | 100%, 99.7%; 29 of 30 and 20 of 20 |
+| Size | about 32,000 cells | 32,446 after synthesis, 38,107 placed | 32,646 and 38,554 | 32,446 and 38,143 |
+| Compute clock | 7.518 ns at slow, 1.08 V, 125 C, 5% OCV | setup +0.135 ns | +0.129 ns | +0.141 ns |
+| Hold | every corner, both modes | +0.082 ns, at fast | +0.082 ns | +0.035 ns |
+| Clock pins | 150 ps of slew at typical; port registers within 500 ps of the mean | 95 ps; 109 ps | 95 ps; 107 ps | 94 ps; 218 ps |
+| Slew, capacitance, fanout | the Liberty limits | met | met | met |
+| Clock spread | our bar: 0.5 ns on `clk`, 0.3 ns on `cfg_clk` | 0.356 ns and 0.012 ns at slow | 0.355 and 0.012 ns | 0.452 and 0.008 ns |
+| Utilisation | 52% at the start, of the area that macros and halos leave free | 51.7%, and 60.9% final | 61.3% final | 51.7% and 60.9% |
+| Outline | L, bounding box 1.5:1, notch 40% x 45% | 1668 x 1112 um, notch 667.2 x 500.4 um | the same | the same |
+| Routing | no overflow at global route, clean detailed route | 0 overflow; 0 router violations | 0 router violations | the same |
+| DRC and LVS | clean | clean | clean | clean |
+| Power and IR drop | drop within 3% on each rail | 40.3 mW on the workload at typical; 1.29 mV | 40.3 mW; 1.29 mV | 40.1 mW; 1.66 mV |
+| Hand-off views | each Liberty view within 20 ps of the flat block | `make check-views` passed | passed | passed |
+| ECO bounds | release 1.1: at most 510 cells added, none moved, at most 1,500 nets routed again | | 446 added, 0 moved, 1,054 routed again | |
 
-The picture above is release 1.1 on release 1.0's database (run
-release-1.1), drawn by `flow/lib/picture.tcl`.
+The picture above is release 1.1 from final-1, drawn by
+`flow/lib/picture.tcl`.
 
 ## Layout of the repository
 
@@ -118,8 +103,9 @@ Stages of the flow are `make synth`, `floorplan`, `place`, `cts`, `grt`,
 `route`, `eco` and `finish`. Each saves its database in
 `build/flow/campbellite_chn/` and reruns only when the content of its inputs
 changes. `THREADS` pins the thread count (default 8). The ECO stage extracts
-the routed block as sign-off does, repairs timing and electrical limits and
-routes it again, in up to three rounds. `make views`
+the routed block as sign-off does, balances the clock tree on the
+extraction, repairs timing and electrical limits and routes again the nets
+that it changed, in up to three rounds, each in a session of its own. `make views`
 writes the hand-off views (GDS, LEF, netlist, SDC, and SPEF and Liberty at
 each corner, every Liberty view in its own session on its own corner's
 SPEF). `make check-views` holds them to the block's settings and each
@@ -135,8 +121,8 @@ writes `build/signoff/summary.txt`. CI also runs the bench, coverage and
 mutants of the patched copy, and its four-state simulation. `make
 repeat-STAGE` runs one stage several times from one input database and
 hashes what each run writes, and `scripts/stage_hashes.sh` hashes a build's
-stage outputs for comparing builds. In route-9, on 8 threads, the flow took
-50 minutes from synthesis to GDS and the whole `make signoff` 68 minutes.
+stage outputs for comparing builds. In final-1, on 8 threads beside
+final-2, the whole `make signoff` took 90 minutes.
 
 ## Checks of our own
 
