@@ -23,7 +23,7 @@ Release 1.0.1 and release 1.1 are signed off at commit `6d23884`.
 Two `make signoff` runs from two clean clones of that commit, final-1 and
 final-2, side by side on 8 threads each, ended `SIGNOFF PASS
 campbellite_chn: 30 passed` and `SIGNOFF PASS campbellite_chn_sat: 31
-passed`, with every check of our own passing, and wrote the same
+passed`, with every check of our own passing, and wrote the same final
 databases, DEF and netlists for both (run record Release 1.0.1: a
 repeatable base). `signoff/pending` is empty.
 
