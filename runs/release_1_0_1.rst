@@ -354,6 +354,11 @@ its two forms in final-1 and the other in final-2, and the routed databases
 written from them are the same. The GDS files were not compared, because
 their date fields differ between any two runs.
 
+The tree stage of the release flow was also run six times from final-1's
+placement, on 8 threads, run n with n x 1000 bytes of environment
+(``make repeat-cts``). All six wrote final-1's ``4_1_cts.odb`` and
+``4_cts.odb`` (``repeat_tree_final.txt``).
+
 Before and after
 ----------------
 
