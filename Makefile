@@ -81,16 +81,16 @@ $(OUT)/3_place.inputs: $(OUT)/2_floorplan.odb FORCE
 TIMING_REPORTS := $(FLOW_LIB)/timing_report.tcl $(FLOW_LIB)/clock_report.tcl $(FLOW_LIB)/stage_reports.tcl
 
 $(OUT)/4_cts.inputs: $(OUT)/3_place.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) $(SDC) $(FLOW_LIB)/cts.tcl $(FLOW_LIB)/cts_repair.tcl $(BLOCK_DIR)/clock.tcl $(FLOW_LIB)/clock_nets.tcl $(TIMING_REPORTS)
+	@$(STAMP) $@ $< $(COMMON) $(SDC) $(FLOW_LIB)/cts.tcl $(FLOW_LIB)/cts_repair.tcl $(FLOW_LIB)/repair.tcl $(BLOCK_DIR)/clock.tcl $(FLOW_LIB)/clock_nets.tcl $(TIMING_REPORTS)
 
 $(OUT)/5_1_grt.inputs: $(OUT)/4_cts.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) $(SDC) $(FLOW_LIB)/grt.tcl $(FLOW_LIB)/grt_balance.tcl $(FLOW_LIB)/grt_repair.tcl $(FLOW_LIB)/clock_nets.tcl $(TIMING_REPORTS)
+	@$(STAMP) $@ $< $(COMMON) $(SDC) $(FLOW_LIB)/grt.tcl $(FLOW_LIB)/grt_balance.tcl $(FLOW_LIB)/grt_repair.tcl $(FLOW_LIB)/repair.tcl $(FLOW_LIB)/clock_nets.tcl $(TIMING_REPORTS)
 
 $(OUT)/5_2_route.inputs: $(OUT)/5_1_grt.odb FORCE
 	@$(STAMP) $@ $< $(COMMON) $(SDC) $(FLOW_LIB)/route.tcl
 
 $(OUT)/5_3_eco.inputs: $(OUT)/5_2_route.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) $(SDC) $(FLOW_LIB)/extract.tcl $(FLOW_LIB)/eco_extract.tcl $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/clock_nets.tcl
+	@$(STAMP) $@ $< $(COMMON) $(SDC) $(FLOW_LIB)/extract.tcl $(FLOW_LIB)/eco_extract.tcl $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/repair.tcl $(FLOW_LIB)/clock_nets.tcl
 
 $(OUT)/6_final.inputs: $(OUT)/5_3_eco.odb FORCE
 	@$(STAMP) $@ $< $(COMMON) $(SDC) constraints/$(DESIGN).shift.sdc $(FLOW_LIB)/extract.tcl $(FLOW_LIB)/finish.tcl $(FLOW_LIB)/shift_report.tcl $(TIMING_REPORTS)

@@ -4,12 +4,15 @@
 set_wire_rc -clock -layer $clock_layer
 
 # The kit's Liberty limits every net to a fanout of 8, and the tree is held
-# to it too. Leaf clusters therefore take at most 8 sinks, and the trunk is
-# rebuffered every 100 um so that a long branch never drives more.
+# to it too. Leaf clusters therefore take at most 8 sinks, each on a
+# sg13g2_buf_4, and the trunk is rebuffered every 300 um. At 100 um the tree
+# had 1,868 cells and 16 levels, of which 1,083 were trunk buffers (attempt H).
+# No dummy loads are hung on the tree, since the balance below evens out
+# the branches.
 set_cts_config -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
     -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
     -macro_clustering_size 8 -macro_clustering_max_diameter 200 \
-    -distance_between_buffers 100 -branching_point_buffers_distance 100
+    -distance_between_buffers 300 -branching_point_buffers_distance 300
 
 # SRAM clock pins
 # Left to the tree builder, the SRAMs share a tree with the clock gates and
@@ -30,7 +33,26 @@ foreach inst [block_macros] {
 
 # Repair after the tree hits ODB-0445 with the default rules on the roots,
 # so the tree is built without non-default rules.
-clock_tree_synthesis -sink_clustering_enable -apply_ndr none
+clock_tree_synthesis -sink_clustering_enable -apply_ndr none -dont_use_dummy_load \
+    -sink_clustering_buffer sg13g2_buf_4
+
+# Root buffer
+# The port's sg13g2_buf_2 driver drove the wire to the tree's first buffers
+# (0.17 pF) with 0.55 ns of slew and took 0.4 ns of the insertion at slow. A
+# sg13g2_buf_16 beside the pin now drives that wire.
+set pin_box [[$block findBTerm clk] getBBox]
+set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_root]
+set root_net [odb::dbNet_create $block clknet_root]
+$root_net setSigType CLOCK
+foreach iterm [$clock_net getITerms] {
+    $iterm disconnect
+    $iterm connect $root_net
+}
+[$root_buffer findITerm A] connect $clock_net
+[$root_buffer findITerm X] connect $root_net
+set core [$block getCoreArea]
+$root_buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[$core yMin] + 2000}]
+$root_buffer setPlacementStatus PLACED
 
 # Clock nets across a column
 # The tree builder leaves some tree buffers over a column, and legalisation
@@ -144,8 +166,14 @@ for {set pass 0} {$pass < 3} {incr pass} {
 # SRAM branch
 # Each SRAM gets a buffer at its clock pin, just outside the halo, on the
 # tree net whose arrival plus that buffer's delay and the wire to it comes
-# closest to the mean arrival at the gather registers, which take the read
-# data. A net at the fanout limit is passed over.
+# closest to the wanted arrival. A net at the fanout limit is passed over.
+# The SRAM clock leads the mean arrival at the gather registers, which take
+# the read data, by 0.5 ns at slow. The SRAM inputs need up to 1.08 ns of
+# hold at slow (A_DIN) against a register clock-to-output of about 0.35 ns,
+# so with the clock pins level 707 SRAM inputs took delay cells in release
+# 1.1. Writes into the SRAMs keep about 5 ns of setup, and the read gains
+# the lead.
+set sram_clock_lead 0.5
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 set buffer_delay 0.15
 
@@ -168,7 +196,7 @@ set candidates [buffer_nets_below $clock_net clkbuf_gate_*]
 foreach pin $sram_clock_pins {
     set inst [$pin getInst]
     lassign [beside_macro_pin $pin 0 0] x y
-    lassign [nearest_tree_net $candidates $x $y [expr {$target - $buffer_delay}] inf 8] best distance miss
+    lassign [nearest_tree_net $candidates $x $y [expr {$target - $sram_clock_lead - $buffer_delay}] inf 8] best distance miss
     if {$best eq ""} {
         error "no clk tree net has room for [$inst getName]"
     }
@@ -181,6 +209,6 @@ foreach pin $sram_clock_pins {
     $pin connect $net
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    puts [format "%s/A_CLK: buffer on %s, %.0f um away, estimated %.3f ns from the gather mean of %.3f" \
-        [$inst getName] [$best getName] $distance $miss $target]
+    puts [format "%s/A_CLK: buffer on %s, %.0f um away, estimated %.3f ns from %.3f, the gather mean less the lead" \
+        [$inst getName] [$best getName] $distance $miss [expr {$target - $sram_clock_lead}]]
 }

@@ -1,5 +1,6 @@
 # Clock tree stage: constraints on the tree, then setup and hold repair at both corners
 source $::env(FLOW_LIB)/common.tcl
+source $::env(FLOW_LIB)/repair.tcl
 
 read_db $results/4_1_cts.odb
 read_corner_views
@@ -14,14 +15,14 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair
-repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin -verbose
+repair_setup $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_guard -verbose
 detailed_placement
 
 # Legalising the hold buffers moves cells in the crowded channels, so setup
 # is repaired once more on the legal placement.
 estimate_parasitics -placement
-repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin -verbose
+repair_setup $setup_margin
 detailed_placement
 # No optimize_mirroring: the installed build visits nets of equal wirelength
 # in heap-address order, so one input can give two databases (tool fault).

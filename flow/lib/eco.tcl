@@ -1,5 +1,6 @@
 # ECO stage: repair on extracted parasitics and an incremental route, in rounds
 source $::env(FLOW_LIB)/common.tcl
+source $::env(FLOW_LIB)/repair.tcl
 
 set stage_reports $reports/5_3_eco
 file mkdir $stage_reports
@@ -262,10 +263,10 @@ proc buffer_sram_inputs {} {
 # and capacitance are repaired with margins.
 proc repair {} {
     global electrical_margin route_setup_margin hold_margin hold_setup_guard
-    repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
-    repair_timing -setup -skip_buffer_removal -setup_margin $route_setup_margin -verbose
+        repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+    repair_setup $route_setup_margin
     repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_guard -verbose
-    repair_timing -setup -skip_buffer_removal -setup_margin $route_setup_margin -verbose
+    repair_setup $route_setup_margin
 }
 
 proc finish_round {stage_reports} {

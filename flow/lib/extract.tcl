@@ -51,6 +51,11 @@ proc extract_corner {corner spef} {
     adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
     file delete $spef
     write_spef $spef
+
+    # adjust_rc scales from the last factor set in the session, not from the
+    # extraction. Without this, a fast SPEF written after the slow one came
+    # out at 0.88 / 1.12 of the nominal capacitance.
+    adjust_rc -res_factor 1.0 -cc_factor 1.0 -gndc_factor 1.0
     # write_spef only reports an empty extraction, as on a database without
     # detailed routes, so the file itself is checked.
     if {![file exists $spef] || [file size $spef] == 0} {

@@ -1,5 +1,6 @@
 # Global route stage, second session (grt.tcl): repair on routed
 # parasitics, antennas, reports
+source $::env(FLOW_LIB)/repair.tcl
 
 # timing on routed parasitics, before repair
 estimate_parasitics -global_routing
@@ -12,9 +13,9 @@ report_tns
 # Only the nets that repair and legalisation touch are routed again.
 global_route -start_incremental
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
-repair_timing -setup -skip_buffer_removal -setup_margin $route_setup_margin -verbose
+repair_setup $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_guard -verbose
-repair_timing -setup -skip_buffer_removal -setup_margin $route_setup_margin -verbose
+repair_setup $route_setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_reports/congestion_repair.rpt
 
