@@ -76,7 +76,7 @@ $(OUT)/2_floorplan.inputs: $(OUT)/1_synth.v FORCE
 	@$(STAMP) $@ $< $(COMMON) $(SDC) $(FLOW_LIB)/floorplan.tcl $(BLOCK_DIR)/floorplan.tcl
 
 $(OUT)/3_place.inputs: $(OUT)/2_floorplan.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) $(SDC) $(FLOW_LIB)/place.tcl $(FLOW_LIB)/scan_stitch.tcl $(FLOW_LIB)/timing_report.tcl
+	@$(STAMP) $@ $< $(COMMON) $(SDC) $(FLOW_LIB)/place.tcl $(FLOW_LIB)/place_ties.tcl $(FLOW_LIB)/scan_stitch.tcl $(FLOW_LIB)/timing_report.tcl
 
 TIMING_REPORTS := $(FLOW_LIB)/timing_report.tcl $(FLOW_LIB)/clock_report.tcl $(FLOW_LIB)/stage_reports.tcl
 
@@ -106,6 +106,7 @@ $(OUT)/2_floorplan.odb: $(OUT)/2_floorplan.inputs
 $(OUT)/3_place.odb: $(OUT)/3_place.inputs
 	@mkdir -p $(REPORTS) $(LOGS)
 	$(OPENROAD) -log $(LOGS)/3_place.log $(FLOW_LIB)/place.tcl
+	$(OPENROAD) -log $(LOGS)/3_place_ties.log $(FLOW_LIB)/place_ties.tcl
 
 # The tree is built in a session of its own, since the tree builder cannot
 # run with the second corner that repair needs.

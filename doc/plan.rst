@@ -430,12 +430,28 @@ Three steps follow the tree builder in the tree stage
   again only the nets that it changed, so the next round measures the same
   clock wires, and it runs in a session of its own.
 
-Our own bar for the spread of register arrivals is 0.5 ns on ``clk`` and
-0.3 ns on ``cfg_clk`` at every corner (``make clock-tree``). Sign-off holds
-the registers on port paths to within 500 ps of the mean and every clock pin
-to 150 ps of slew at the typical corner. The ECO stage swaps a tree buffer
-for ``sg13g2_buf_16`` where its loads see more than 0.15 ns of slew at the
-slow corner after extraction.
+Our own bars at every corner (``make clock-tree``) are 0.5 ns for the
+spread of arrivals over the ``clk`` registers and 0.3 ns over all ``cfg_clk``
+sinks. The SRAM clock pins are clocked early by design, so we hold their
+lead instead. The lead is the registers' mean arrival minus the arrival at a
+macro, and for both the earliest and the latest macro it must lie within
+0.2 to 0.8 ns at slow, 0.1 to 0.5 ns at typical and 0.05 to 0.35 ns at fast.
+The windows shrink with the tree delay at the faster corners. The mean
+register insertion of ``clk`` must be at most 2.30 ns at slow.
+
+The final netlist may hold at most 640 hold cells (``make hold-cells``), and
+no input of the slow or fast Liberty view may need more than 0.5 ns of hold
+(``make port-hold``). We count the hold cells by where they lead, following
+each cell's output through buffers and other hold cells, and its input back
+the same way. A cell that reaches an SRAM input is counted as SRAM, one that
+reaches a scan-data pin (SCD) or comes from ``scan_in`` as scan, one that
+comes from another input or reaches an output as port, and the rest as
+functional.
+
+Sign-off holds the registers on port paths to within 500 ps of the mean and
+every clock pin to 150 ps of slew at the typical corner. The ECO stage swaps
+a tree buffer for ``sg13g2_buf_16`` where its loads see more than 0.15 ns of
+slew at the slow corner after extraction.
 
 Ports and budgets
 -----------------

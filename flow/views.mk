@@ -152,11 +152,18 @@ integration-figures: $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESI
 		exit $${PIPESTATUS[0]}
 
 # clock tree at each corner
-# Each bar holds the spread of arrival over all sinks of a clock, at every
-# corner. clk gets 0.5 ns to start with, since every engine path is one cycle
-# of 7.518 ns. cfg_clk gets 0.3 ns, as its few flops sit together by the pins.
+# Each spread bar holds at every corner. clk gets 0.5 ns over its registers,
+# since every engine path is one cycle of 7.518 ns, and its SRAM clocks are
+# held by their lead instead. cfg_clk gets 0.3 ns over all its sinks, as its
+# few flops sit together by the pins.
 CLOCK_TREE_CORNERS := slow typ fast
-CLOCK_SPREAD_MAX := clk=0.5 cfg_clk=0.3
+CLOCK_SPREAD_MAX := clk=registers:0.5 cfg_clk=all:0.3
+# The SRAM clocks are built 0.5 ns ahead of the registers at slow. The lead
+# scales with the tree delay, so the typ and fast windows sit around 0.3 and 0.2 ns.
+CLOCK_SRAM_LEAD := clk=slow:0.2:0.8 clk=typ:0.1:0.5 clk=fast:0.05:0.35
+CLOCK_INSERTION_MAX := clk=slow:2.30
+CLOCK_TREE_BARS = $(foreach bar,$(CLOCK_SPREAD_MAX),--spread $(bar)) $(foreach window,$(CLOCK_SRAM_LEAD),--sram-lead $(window)) \
+	$(foreach bar,$(CLOCK_INSERTION_MAX),--insertion $(bar))
 CLOCK_TREE_REPORTS := $(REPORTS)/clock_tree
 
 .PHONY: clock-tree clock-tree-damaged throughput throughput-damaged utilization
@@ -170,17 +177,68 @@ clock-tree: $(FINAL) $(if $(CORNER_SPEF),$(SPEFS))
 			|| echo "clock tree at $$corner failed, see $(LOGS)/clock_tree_$$corner.log"; \
 	done
 	python3 scripts/clock_tree_report.py --reports $(CLOCK_TREE_REPORTS) --corners $(CLOCK_TREE_CORNERS) \
-		$(foreach bar,$(CLOCK_SPREAD_MAX),--spread $(bar)) | tee $(CLOCK_TREE_REPORTS)/summary.txt; exit $${PIPESTATUS[0]}
+		$(CLOCK_TREE_BARS) | tee $(CLOCK_TREE_REPORTS)/summary.txt; exit $${PIPESTATUS[0]}
 
-# Reports with the typical corner dropped and clk held to 1 ps must fail on both.
+# Reports with the typical corner dropped, the SRAM rows cut from fast, clk
+# held to 1 ps of spread and insertion and its SRAMs to a lead of 5 ns must
+# fail on each.
 clock-tree-damaged:
 	@mkdir -p $(CLOCK_TREE_REPORTS)/damaged
-	cp $(CLOCK_TREE_REPORTS)/clock_tree_slow.txt $(CLOCK_TREE_REPORTS)/clock_tree_fast.txt $(CLOCK_TREE_REPORTS)/damaged/
+	cp $(CLOCK_TREE_REPORTS)/clock_tree_slow.txt $(CLOCK_TREE_REPORTS)/damaged/
+	grep -v "^clk .* macros " $(CLOCK_TREE_REPORTS)/clock_tree_fast.txt > $(CLOCK_TREE_REPORTS)/damaged/clock_tree_fast.txt
 	! python3 scripts/clock_tree_report.py --reports $(CLOCK_TREE_REPORTS)/damaged --corners $(CLOCK_TREE_CORNERS) \
-		--spread clk=0.001 --spread cfg_clk=0.3 > $(CLOCK_TREE_REPORTS)/damaged/summary.txt
+		--spread clk=registers:0.001 --spread cfg_clk=all:0.3 --sram-lead clk=slow:5:6 --sram-lead clk=fast:0.05:0.35 \
+		--insertion clk=slow:0.001 > $(CLOCK_TREE_REPORTS)/damaged/summary.txt
 	cat $(CLOCK_TREE_REPORTS)/damaged/summary.txt
 	grep -q "FAIL: no report for typ" $(CLOCK_TREE_REPORTS)/damaged/summary.txt
-	grep -q "FAIL: clk arrivals spread .* at slow, the bar is 0.001 ns" $(CLOCK_TREE_REPORTS)/damaged/summary.txt
+	grep -q "FAIL: clk registers arrivals spread .* at slow, the bar is 0.001 ns" $(CLOCK_TREE_REPORTS)/damaged/summary.txt
+	grep -q "FAIL: clk SRAM lead .* at slow, the window is 5.0 to 6.0 ns" $(CLOCK_TREE_REPORTS)/damaged/summary.txt
+	grep -q "FAIL: clk has no register and SRAM clock pin rows at fast" $(CLOCK_TREE_REPORTS)/damaged/summary.txt
+	grep -q "FAIL: clk mean register insertion .* at slow, the bar is 0.001 ns" $(CLOCK_TREE_REPORTS)/damaged/summary.txt
+
+# hold cells of the final netlist by class, and the hold requirement of every
+# input in the slow and fast views
+# Release 1.2 is to halve release 1.1's 1,287 hold cells and bring the hold
+# requirement of every input under 0.5 ns.
+HOLD_CELLS_MAX := 640
+PORT_HOLD_MAX := 0.5
+HOLD_CELLS = python3 scripts/hold_cells.py --bar $(HOLD_CELLS_MAX)
+PORT_HOLD = python3 scripts/port_hold.py --bar $(PORT_HOLD_MAX)
+
+.PHONY: hold-cells hold-cells-damaged port-hold port-hold-damaged
+
+hold-cells: $(OUT)/6_final.v
+	@mkdir -p $(REPORTS)
+	$(HOLD_CELLS) --netlist $< | tee $(REPORTS)/hold_cells_by_class.txt; exit $${PIPESTATUS[0]}
+
+# A netlist cut off inside an instance and one whose SRAMs are renamed must fail.
+hold-cells-damaged: $(OUT)/6_final.v
+	@mkdir -p $(DAMAGED)
+	awk '{ print } /sg13g2_dlygate/ { exit }' $< > $(DAMAGED)/cut_netlist.v
+	! $(HOLD_CELLS) --netlist $(DAMAGED)/cut_netlist.v > $(DAMAGED)/cut_netlist.txt
+	tail -n 3 $(DAMAGED)/cut_netlist.txt
+	grep -q "FAIL: cut_netlist.v: unread statement" $(DAMAGED)/cut_netlist.txt
+	sed 's/u_macro /u_memory /' $< > $(DAMAGED)/no_sram.v
+	! $(HOLD_CELLS) --netlist $(DAMAGED)/no_sram.v > $(DAMAGED)/no_sram.txt
+	tail -n 2 $(DAMAGED)/no_sram.txt
+	grep -q "FAIL: no_sram.v: no SRAM macro" $(DAMAGED)/no_sram.txt
+
+port-hold: $(LIB_SLOW) $(LIB_FAST)
+	@mkdir -p $(REPORTS)
+	$(PORT_HOLD) --liberty $^ | tee $(REPORTS)/port_hold.txt; exit $${PIPESTATUS[0]}
+
+# A slow view with an unreadable hold table on scan_in[6] and a fast view cut
+# off in the middle must fail.
+port-hold-damaged: $(LIB_SLOW) $(LIB_FAST)
+	@mkdir -p $(DAMAGED)
+	awk '/ pin\("scan_in\[6\]"\)/ { inside = 1 } inside && /timing_type : hold_/ { armed = 1 } \
+		armed && /values\(/ { sub(/"[^"]*"/, "\"n/a\""); armed = 0; inside = 0 } { print }' \
+		$(LIB_SLOW) > $(DAMAGED)/hold_table.lib
+	head -c -2000 $(LIB_FAST) > $(DAMAGED)/cut_view.lib
+	! $(PORT_HOLD) --liberty $(DAMAGED)/hold_table.lib $(DAMAGED)/cut_view.lib > $(DAMAGED)/port_hold.txt
+	tail -n 4 $(DAMAGED)/port_hold.txt
+	grep -q "FAIL: hold_table.lib: unreadable rise_constraint in hold_rising of scan_in\[6\]" $(DAMAGED)/port_hold.txt
+	grep -q "FAIL: cut_view.lib: not read" $(DAMAGED)/port_hold.txt
 
 # throughput of the workload run in the sign-off bench
 SIGNOFF_OUT ?= build/signoff
@@ -226,6 +284,8 @@ signoff:
 	$(call signoff_item,check-views,$(MAKE) check-views)
 	$(call signoff_item,signoff,signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT)/$(DESIGN))
 	$(call signoff_item,clock-tree,$(MAKE) clock-tree)
+	$(call signoff_item,hold-cells,$(MAKE) hold-cells)
+	$(call signoff_item,port-hold,$(MAKE) port-hold)
 	$(call signoff_item,throughput,$(MAKE) throughput)
 	$(call signoff_item,utilization,$(MAKE) utilization)
 	$(call signoff_item,scan-sim,$(MAKE) scan-sim SCAN_SIM_INPUT=$(FINAL))
@@ -235,13 +295,16 @@ signoff:
 	$(call signoff_item,sat-check-views,$(MAKE) ECO=saturation_flag check-views)
 	$(call signoff_item,sat-signoff,signoff run signoff/$(DESIGN)_sat.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$(DESIGN)_sat)
 	$(call signoff_item,sat-clock-tree,$(MAKE) ECO=saturation_flag clock-tree)
+	$(call signoff_item,sat-hold-cells,$(MAKE) ECO=saturation_flag hold-cells)
+	$(call signoff_item,sat-port-hold,$(MAKE) ECO=saturation_flag port-hold)
 	$(call signoff_item,sat-throughput,$(MAKE) ECO=saturation_flag throughput)
 	$(call signoff_item,sat-utilization,$(MAKE) ECO=saturation_flag utilization)
 	$(call signoff_item,sat-scan-sim,$(MAKE) ECO=saturation_flag scan-sim SCAN_SIM_INPUT=$(ECO_FINAL))
 	$(call signoff_item,sat-four-state-sim,$(MAKE) ECO=saturation_flag four-state-sim)
 	python3 scripts/signoff_summary.py --items $(SIGNOFF_ITEMS) --pending signoff/pending \
-		--out $(SIGNOFF_OUT)/summary.txt flow views check-views signoff clock-tree throughput utilization scan-sim four-state-sim \
-		sat-flow sat-views sat-check-views sat-signoff sat-clock-tree sat-throughput sat-utilization sat-scan-sim sat-four-state-sim
+		--out $(SIGNOFF_OUT)/summary.txt flow views check-views signoff clock-tree hold-cells port-hold throughput utilization \
+		scan-sim four-state-sim sat-flow sat-views sat-check-views sat-signoff sat-clock-tree sat-hold-cells sat-port-hold \
+		sat-throughput sat-utilization sat-scan-sim sat-four-state-sim
 
 # short excerpts of the last sign-off run for the run record
 .PHONY: excerpts

@@ -83,7 +83,7 @@ def main():
     width = max(len(name) for name, _, _ in rows)
     counts = {result: sum(1 for _, row_result, _ in rows if row_result == result) for result in ("PASS", "OPEN", "FAIL")}
     text = [f"{'item':{width}}  result  figure"]
-    text += [f"{name:{width}}  {result:6}  {figure[:160]}" for name, result, figure in rows]
+    text += [f"{name:{width}}  {result:6}  {figure[:200]}" for name, result, figure in rows]
     text += [""] + [f"signoff verdict: {verdict}" for verdict in verdicts or ["no verdict"]]
     text += [f"make signoff: {counts['PASS']} passed, {counts['OPEN']} open, {counts['FAIL']} failed"]
     args.out.parent.mkdir(parents=True, exist_ok=True)

@@ -16,7 +16,7 @@ report_worst_slack -min
 
 # repair
 repair_setup $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_guard -verbose
+repair_hold $hold_margin $hold_setup_guard
 detailed_placement
 
 # Legalising the hold buffers moves cells in the crowded channels, so setup

@@ -265,7 +265,7 @@ proc repair {} {
     global electrical_margin route_setup_margin hold_margin hold_setup_guard
         repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
     repair_setup $route_setup_margin
-    repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_guard -verbose
+    repair_hold $hold_margin $hold_setup_guard
     repair_setup $route_setup_margin
 }
 
@@ -350,10 +350,73 @@ proc balance_lone_registers {port tolerance chain_master_name chain_step skip_ro
     return $chained
 }
 
+# Hold cells that the routed wires no longer need
+# Hold is repaired at the tree stage and at global route on estimated
+# wires. Release 1.1 ended with 162 hold cells whose paths kept the margin
+# at both corners without them. In the first round a hold cell goes where,
+# at each corner, the worst hold path through it keeps the margin and
+# 0.05 ns more without the cell's own delay. One cell at most goes from
+# each endpoint's worst path, since the cells of a chain share one slack,
+# and repair puts back any delay that a path still needs.
+proc remove_spare_hold_cells {} {
+    global hold_margin corners
+    set candidates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match sg13g2_dlygate* [[$inst getMaster] getName]]} continue
+        set name [$inst getName]
+        set spare inf
+        set endpoints {}
+        foreach corner [dict keys $corners] {
+            set path [lindex [find_timing_paths -through [get_pins $name/X] -path_delay min -scenes $corner] 0]
+            if {$path eq ""} {
+                set spare -inf
+                break
+            }
+            set input ""
+            set output ""
+            foreach point [get_property $path points] {
+                switch -- [get_full_name [get_property $point pin]] \
+                    $name/A {set input [get_property $point arrival]} \
+                    $name/X {set output [get_property $point arrival]}
+            }
+            set spare [expr {min($spare, [get_property $path slack] - ($output - $input))}]
+            lappend endpoints [get_full_name [get_property $path endpoint]]
+        }
+        if {$spare >= $hold_margin + 0.05} {
+            lappend candidates [list $spare $name $endpoints]
+        }
+    }
+    set taken [dict create]
+    set spare_cells {}
+    foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+        lassign $candidate spare name endpoints
+        set shared 0
+        foreach endpoint $endpoints {
+            if {[dict exists $taken $endpoint]} {
+                set shared 1
+            }
+        }
+        if {$shared} continue
+        foreach endpoint $endpoints {
+            dict set taken $endpoint 1
+        }
+        lappend spare_cells $name
+    }
+    # remove_buffers with no names takes out every buffer, the clock tree too
+    if {[llength $spare_cells]} {
+        remove_buffers {*}$spare_cells
+    }
+    return [llength $spare_cells]
+}
+
 # The balance at global route reads global-route parasitics, which do not
 # see how the detailed router takes a clock wire over a column. Each round
 # therefore balances the tree again on the last extraction, before repair.
 proc eco_round {stage_reports} {
+    global round
+    if {$round == 1} {
+        puts "hold cells removed: [remove_spare_hold_cells]"
+    }
     puts "SRAM inputs buffered: [buffer_sram_inputs]"
     puts "clock buffers without load removed: [remove_unloaded_clock_buffers]"
     lassign [balance_clock_gates clk eco_balance 0.1 sg13g2_buf_2 0.13 300 8] gates_moved gates_chained gate_trees

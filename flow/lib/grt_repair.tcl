@@ -14,7 +14,7 @@ report_tns
 global_route -start_incremental
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_setup $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_guard -verbose
+repair_hold $hold_margin $hold_setup_guard
 repair_setup $route_setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_reports/congestion_repair.rpt

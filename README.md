@@ -131,7 +131,9 @@ measure the clock spread, utilisation by the plan's definition and
 throughput, so the project has short scripts for them. Each one's failure on
 a damaged input is part of `make test` or of its `-damaged` target.
 `make clock-tree` reports the earliest and latest register of each clock at
-each corner, `make utilization` runs the floorplan check on the final
+each corner with the SRAM clock lead, `make hold-cells` counts the final
+netlist's hold cells by class, `make port-hold` reads the largest hold
+requirement of any input in the slow and fast views, `make utilization` runs the floorplan check on the final
 block, and `make throughput` reads the cycle counts of the bench's
 `workload` run. `make scan-sim` writes the netlist
 from the placed database, traces each chain from `scan_in[i]` to
