@@ -81,7 +81,7 @@ $(OUT)/3_place.inputs: $(OUT)/2_floorplan.odb FORCE
 TIMING_REPORTS := $(FLOW_LIB)/timing_report.tcl $(FLOW_LIB)/clock_report.tcl $(FLOW_LIB)/stage_reports.tcl
 
 $(OUT)/4_cts.inputs: $(OUT)/3_place.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) $(SDC) $(FLOW_LIB)/cts.tcl $(FLOW_LIB)/cts_repair.tcl $(FLOW_LIB)/repair.tcl $(BLOCK_DIR)/clock.tcl $(FLOW_LIB)/clock_nets.tcl $(TIMING_REPORTS)
+	@$(STAMP) $@ $< $(COMMON) $(SDC) $(FLOW_LIB)/cts.tcl $(FLOW_LIB)/scan_order.tcl $(FLOW_LIB)/cts_repair.tcl $(FLOW_LIB)/repair.tcl $(BLOCK_DIR)/clock.tcl $(FLOW_LIB)/clock_nets.tcl $(TIMING_REPORTS)
 
 $(OUT)/5_1_grt.inputs: $(OUT)/4_cts.odb FORCE
 	@$(STAMP) $@ $< $(COMMON) $(SDC) $(FLOW_LIB)/grt.tcl $(FLOW_LIB)/grt_balance.tcl $(FLOW_LIB)/grt_repair.tcl $(FLOW_LIB)/repair.tcl $(FLOW_LIB)/clock_nets.tcl $(TIMING_REPORTS)

@@ -54,6 +54,48 @@ set core [$block getCoreArea]
 $root_buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[$core yMin] + 2000}]
 $root_buffer setPlacementStatus PLACED
 
+# Fanout limit on the tree
+# At 300 um between buffers, the tree builder drives the leaf buffers of a
+# small tree straight from its root, 16 of them on four nets in attempt H1,
+# where the kit allows 8. The loads of such a net are split by position
+# into groups of at most 8, each behind a buffer of its own.
+set fanout_limit 8
+set fanout_master [[ord::get_db] findMaster sg13g2_buf_8]
+set fanout_split 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [list {*}[[$iterm getInst] getLocation] $iterm]
+        }
+    }
+    if {[llength $loads] <= $fanout_limit} continue
+    set size [expr {int(ceil([llength $loads] / ceil([llength $loads] / double($fanout_limit))))}]
+    set loads [lsort -integer -index 0 $loads]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+        set group [lrange $loads $first [expr {$first + $size - 1}]]
+        set buffer [odb::dbInst_create $block $fanout_master clkbuf_fanout_$fanout_split]
+        set branch [odb::dbNet_create $block clknet_fanout_$fanout_split]
+        $branch setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $branch
+        set x_sum 0
+        set y_sum 0
+        foreach load $group {
+            lassign $load x y iterm
+            $iterm disconnect
+            $iterm connect $branch
+            incr x_sum $x
+            incr y_sum $y
+        }
+        $buffer setLocation [expr {$x_sum / [llength $group]}] [expr {$y_sum / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        incr fanout_split
+    }
+}
+puts "clock buffers added for the fanout limit: $fanout_split"
+
 # Clock nets across a column
 # The tree builder leaves some tree buffers over a column, and legalisation
 # then puts them on one side of it, so the tree is legalised before the
@@ -168,12 +210,12 @@ for {set pass 0} {$pass < 3} {incr pass} {
 # tree net whose arrival plus that buffer's delay and the wire to it comes
 # closest to the wanted arrival. A net at the fanout limit is passed over.
 # The SRAM clock leads the mean arrival at the gather registers, which take
-# the read data, by 0.5 ns at slow. The SRAM inputs need up to 1.08 ns of
-# hold at slow (A_DIN) against a register clock-to-output of about 0.35 ns,
-# so with the clock pins level 707 SRAM inputs took delay cells in release
-# 1.1. Writes into the SRAMs keep about 5 ns of setup, and the read gains
-# the lead.
-set sram_clock_lead 0.5
+# the read data, by 0.8 ns at slow, since an SRAM input needs up to 0.85 ns
+# of hold at slow and 0.34 ns at fast against a register clock-to-output of
+# 0.44 and 0.17 ns. The lead shrinks with the tree delay at fast, to about
+# 0.45 ns (the plan's Timing budgets derive it). Writes into the SRAMs keep
+# over 4 ns of setup, and the read gains the lead.
+set sram_clock_lead 0.8
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 set buffer_delay 0.15
 

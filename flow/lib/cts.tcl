@@ -12,6 +12,7 @@ set_dont_use $dont_use_cells
 # and repaired at both corners in the next.
 repair_clock_inverters
 source $::env(BLOCK_DIR)/clock.tcl
+source $::env(FLOW_LIB)/scan_order.tcl
 
 detailed_placement
 check_placement -verbose
