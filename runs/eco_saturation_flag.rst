@@ -445,8 +445,44 @@ Its summary in final-1:
 
 The script's own counts are 447 cells and 785 nets. Sign-off's ``frozen``
 check counted 446 cells added, none moved, removed or resized, and 1,054
-nets routed again, within the bounds of 510 and 1,500. The two counts are
-made differently and were not reconciled. Both release runs ended
+nets routed again, within the bounds of 510 and 1,500. Both release runs ended
 ``SIGNOFF PASS campbellite_chn_sat: 31 passed`` with setup +0.129 ns and
 hold +0.082 ns, and wrote the same final database (run
 record Release 1.0.1: a repeatable base).
+
+Why the script and sign-off count differently
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+We compared final-1's base and ECO databases, written out as DEF, instance
+by instance and net by net. The script counts every instance that is not
+in the base by name, fill cells aside, and every net with a pin on such an
+instance, which are the nets whose wires it destroys before the incremental
+route. Sign-off compares the final layout with the base's, so it also sees
+the nets that the router moved while it fitted the new wires in.
+
+Of the 447 cells, 400 come from the copied cones (two scan flops, two tie
+cells and 396 gates), 7 are the read-data gates, 39 are round 1's fanout
+buffers and one is an antenna diode (``ANTENNA_136``) that the router's
+antenna repair put in during the first route. Sign-off's 446 equals the
+number of new cells that drive a new net, so we take it that sign-off
+leaves the diode out. That last step is inferred and not read from the
+tool. Fill cells differ widely between the two databases and neither count
+includes them.
+
+The nets add up exactly:
+
+=====================================================  ======  ========
+Class                                                  Script  Sign-off
+=====================================================  ======  ========
+New nets, driven by new cells                          446     446
+Base nets with a pin on a new cell, rewired            339     339
+Base net that the router joined to the antenna diode   0       1
+Base nets whose wires the router moved                 0       268
+Total                                                  785     1,054
+=====================================================  ======  ========
+
+Of the 268 moved nets, 248 changed within 2 um of the ECO's new wires and
+19 within 20 um. One, ``delaynet_3_clk``, changed 147 um away from any new
+wire, where only a Via1 of its pin access moved by about 3 um, and we have
+no explanation for it. Seven further base nets are written in a different
+order with the same shapes, and neither count includes them.
