@@ -368,6 +368,16 @@ No chain ends on the first stage of a synchroniser. That flop can go
 metastable in capture, and at the end of a chain it would drive
 ``scan_out`` with nothing after it to settle.
 
+Placement stitches each clock's flops along a serpentine of 40 um bands and
+cuts the order into that clock's chains. Once the tree stands, each chain
+keeps its flops but takes them leaf net by leaf net, a leaf's flops
+together where the serpentine first reaches that leaf, with a flop that
+takes its D from the flop before it left behind that flop
+(``flow/lib/scan_order.tcl``). A shift link within one leaf never needed a
+hold cell in attempt H1, while 620 of 3,119 links across leaf nets did. The
+ordering takes the links across leaf nets from 3,116 to 1,162 on the same
+placement.
+
 The SRAM macros are not on the chains. Their BIST inputs are tied off, and
 the registers at their pins are scanned like any other flop.
 
@@ -390,20 +400,32 @@ Clock trees
 
 Each clock gets its own tree from ``clk`` and ``cfg_clk``. The kit's
 Liberty limits every net to a fanout of 8, clock nets included, so leaf
-clusters take at most eight sinks and the trunk is buffered every 100 um.
-The tree is built with ``sg13g2_buf_2``, ``_4`` and ``_8``, and estimated on
-Metal4.
+clusters take at most eight sinks, each on an ``sg13g2_buf_4``, and any
+tree net that still drives more than eight loads after the tree builder is
+split by position behind buffers of its own. The trunk is rebuffered every
+300 um with ``sg13g2_buf_8``, and the tree is estimated on Metal4. The
+tree builder hangs no dummy loads on the tree, since the balance passes
+below even out the branches.
 
-Three steps follow the tree builder in the tree stage
+Release 1.1's tree buffered the trunk every 100 um and had 1,870 cells
+(1,512 of them ``sg13g2_buf_8`` and 265 inverter loads) over 16 levels,
+and it took 11.2 mW on the workload, more than the SRAMs. The same
+placement with the settings above gives a tree of 1,252 cells and about
+2 levels fewer (run record Release 1.2). The port's ``sg13g2_buf_2``
+driver, which the constraints give every input, drove the 0.17 pF wire to
+the tree's first buffers and took 0.4 ns of the insertion at slow. An
+``sg13g2_buf_16`` beside the ``clk`` pin now drives that wire.
+
+These steps follow the tree builder in the tree stage
 (``flow/campbellite_chn/clock.tcl``, with the procedures that it shares in
-``flow/lib/clock_nets.tcl``), and one more comes at global route.
+``flow/lib/clock_nets.tcl``), and more come at global route and in the ECO.
 
 * The SRAM clock pins are taken off ``clk`` before the tree is built. Each
-  SRAM then gets a buffer just outside its halo, fed from the tree net whose
-  arrival plus the buffer comes closest to the mean arrival at the gather
-  registers, which take its read data. Left to the tree builder, the SRAMs
-  shared a tree with the clock gates and were clocked up to 0.5 ns after
-  those registers.
+  SRAM then gets a buffer just outside its halo, fed from the tree net
+  whose arrival plus the buffer comes closest to the mean arrival at the
+  gather registers less the SRAM clock lead. The lead is derived in Timing
+  budgets below. Left to the tree builder, the SRAMs shared a tree with
+  the clock gates and were clocked up to 0.5 ns after those registers.
 * The tree is legalised, and a clock net with loads on both sides of a
   masking column gets a buffer among its far loads. A net whose only load
   across the column is already a buffer is left alone. The ECO repeats this
@@ -413,6 +435,7 @@ Three steps follow the tree builder in the tree stage
   gets a chain of ``sg13g2_buf_2`` at its clock pin, one for each 0.13 ns,
   and a late one is fed from an earlier tree net within 300 um, in three
   passes (``make cts``, log ``4_1_cts.log``).
+* The scan chains are ordered again by leaf net (Scan and clock gating).
 * Global route measures the arrivals again on routed parasitics, where a
   clock wire over a column is no longer a straight Metal4 wire. Walking each
   tree from its root, a buffer whose registers are late on average by more
@@ -430,13 +453,17 @@ Three steps follow the tree builder in the tree stage
   again only the nets that it changed, so the next round measures the same
   clock wires, and it runs in a session of its own.
 
+Each stage's ``clock_summary.txt`` gives the tree's buffers and inverters,
+their area, its levels from ``clk`` and its power at slow with the default
+activity.
+
 Our own bars at every corner (``make clock-tree``) are 0.5 ns for the
 spread of arrivals over the ``clk`` registers and 0.3 ns over all ``cfg_clk``
 sinks. The SRAM clock pins are clocked early by design, so we hold their
 lead instead. The lead is the registers' mean arrival minus the arrival at a
 macro, and for both the earliest and the latest macro it must lie within
-0.2 to 0.8 ns at slow, 0.1 to 0.5 ns at typical and 0.05 to 0.35 ns at fast.
-The windows shrink with the tree delay at the faster corners. The mean
+0.4 to 1.2 ns at slow, 0.25 to 0.75 ns at typical and 0.15 to 0.55 ns at
+fast. The windows shrink with the tree delay at the faster corners. The mean
 register insertion of ``clk`` must be at most 2.30 ns at slow.
 
 The final netlist may hold at most 640 hold cells (``make hold-cells``), and
@@ -502,6 +529,20 @@ and the outside budget.
 
 That is 34 pins on the notch edge, 37 on the west edge and 105 on the south
 edge, 176 in all. The supply pins are on TopMetal1.
+
+The Liberty views give each input's hold requirement from the ``clk`` pin,
+so the whole insertion delay is in it, while sign-off times the same input
+from the mean arrival. In release 1.1 every ``clk`` input of the slow view
+needed 1.0 to 1.6 ns of hold (``m_axis_tready`` the most). The chip's own
+hold fixing would see those figures, so the block keeps every input's
+requirement at or under 0.5 ns in the slow and fast views. While hold is
+repaired, the ``clk`` inputs are also timed from a virtual clock at the pin
+with a minimum input delay of 0.65 ns (``flow/lib/repair.tcl``). On
+final-1's ``m_axis_tready`` path the view's figure lay 0.16 ns (fast) and
+0.53 ns (slow) under the requirement that the flow reads from the pin, so
+0.65 ns less the 0.1 ns hold margin keeps the fast view near 0.4 ns, and
+fast binds. The ``cfg_clk`` inputs have 0.55 ns
+of insertion at slow and need no help.
 
 Floorplan
 ---------
@@ -835,11 +876,24 @@ need about 1.8 ns.
 
 The SRAM hold times need attention. ``A_ADDR`` needs 0.85 ns of hold at the
 slow corner and 0.34 ns at the fast corner, against a clock to Q of 0.44 ns
-and 0.17 ns. Each SRAM input therefore needs about one
-``sg13g2_dlygate4sd3_1`` (0.67 ns slow, 0.31 ns fast) after its pin
-register. That is 404 inputs over the eight macros and about
-6600 um\ :sup:`2` of cells, which the hold repair adds. The 1.8 ns
-write-side figure above already includes one of them.
+and 0.17 ns. With the SRAM clock level with the registers, each SRAM input
+needed about one ``sg13g2_dlygate4sd3_1`` (0.67 ns slow, 0.31 ns fast)
+after its pin register, 707 cells in release 1.1. The SRAM clocks therefore
+lead the gather registers by design. With the hold margin of 0.1 ns and
+0.05 ns of uncertainty, an address pin keeps its hold without a delay cell
+where the lead is at least
+
+* 0.85 + 0.15 - 0.44 = 0.56 ns at slow, and
+* 0.34 + 0.15 - 0.17 = 0.32 ns at fast.
+
+The lead is set at slow and shrinks with the tree delay, which is about 0.44
+times as long at fast (1.05 ns against 2.64 ns of mean insertion in release
+1.1), so the fast figure binds and asks for 0.73 ns at slow. We build the
+SRAM branch 0.8 ns ahead of the gather mean at slow. The write side into
+the SRAM loses the lead from its 5.5 ns of setup margin, and the banked
+read gains it, so its margin grows from 0.57 ns to 1.37 ns in the budget
+below. The derate allowance between an SRAM and a register stays at
+0.26 ns, which already took the two to share only the first buffers.
 
 The SRAMs also limit the slew at their inputs to 0.595 ns at slow, where
 the cells allow 2.5 ns. The ECO stage gives each SRAM input whose slew is

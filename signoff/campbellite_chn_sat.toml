@@ -97,6 +97,15 @@ figure = "die_height_um"
 min = 1112
 max = 1112
 
+# release 1.2: power and area recovery, 8% and 3% under release 1.1's figures
+[[goal]]
+figure = "power_mw"
+max = 37.1
+
+[[goal]]
+figure = "cell_area_um2"
+max = 580800
+
 # ECO bounds, derived in the ECO plan before the first run: 407 cells of
 # the copied cones, the read-data gates, the two flops and their ties, and
 # 25% for repair; the nets of those cells and as many again for the

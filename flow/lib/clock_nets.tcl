@@ -197,6 +197,9 @@ proc nearest_tree_net {candidates x y wanted reach max_loads {skip {}}} {
     foreach candidate $candidates {
         lassign $candidate net arrival
         if {[dict exists $skip $net] || [llength [$net getITerms]] - 1 >= $max_loads} continue
+        # An SRAM's own branch net has one load and would pass for a free
+        # net, which would hang registers on the early SRAM clock.
+        if {[string match clknet_u_* [$net getName]]} continue
         set box [$net getTermBBox]
         set net_x [expr {([$box xMin] + [$box xMax]) / 2}]
         set net_y [expr {([$box yMin] + [$box yMax]) / 2}]

@@ -46,3 +46,44 @@ foreach inst [block_macros] {
 puts $summary [format "SRAM clock pins: late %.3f to %.3f ns, early %.3f to %.3f ns" \
     [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early]]
 close $summary
+
+# Clock tree cells: buffers and inverters on clock nets, their area, the
+# levels from the clk pin to its deepest register, and the clock group of
+# report_power at slow with the default activity
+set tree_cells 0
+set tree_area 0.0
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm [expr {[string match sg13g2_buf_* [[$inst getMaster] getName]] ? "X" : "Y"}]] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    incr tree_cells
+    set master [$inst getMaster]
+    set tree_area [expr {$tree_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set depth 0
+set pending [list [list [[[ord::get_db_block] findBTerm clk] getNet] 0]]
+while {[llength $pending]} {
+    set pending [lassign $pending entry]
+    lassign $entry net level
+    set depth [expr {max($depth, $level)}]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+                lappend pending [list [$output getNet] [expr {$level + 1}]]
+            }
+        }
+    }
+}
+utl::teeStringBegin
+report_power -corner [lindex $timing_corners 0]
+set power_report [utl::teeStringEnd]
+if {![regexp -line {^Clock\s+\S+\s+\S+\s+\S+\s+(\S+)} $power_report -> tree_power]} {
+    error "no clock group in the power report"
+}
+set summary [open $timing_dir/clock_summary.txt a]
+puts $summary [format "clock tree: %d buffers and inverters, %.0f um2, %d cell levels from clk to its deepest sink, %.2f mW at %s with the default activity" \
+    $tree_cells $tree_area $depth [expr {$tree_power * 1e3}] [lindex $timing_corners 0]]
+close $summary

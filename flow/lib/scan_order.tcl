@@ -26,6 +26,24 @@ proc scan_next {net} {
     return ""
 }
 
+# The instance that drives a flop's D, seen through buffers
+proc d_source {inst} {
+    set net [[$inst findITerm D] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            return $driver
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
 # Buffers left driving nothing once the links are stitched again
 proc remove_unloaded_buffers {} {
     set removed 0
@@ -69,13 +87,13 @@ while {[set scan_in_buffer [$block findInst scan_in_buffer_$chain]] ne "NULL"} {
     }
     incr traced [llength $members]
 
-    # A flop whose D comes from the flop before it in the chain stays behind
-    # it, which keeps every synchroniser pair together.
+    # A flop whose D comes from the flop before it in the chain, through
+    # buffers or not, stays behind it, which keeps every synchroniser pair
+    # together.
     set units {}
     set previous ""
     foreach inst $members {
-        set d_net [[$inst findITerm D] getNet]
-        if {$previous ne "" && $d_net eq [[$previous findITerm Q] getNet]} {
+        if {$previous ne "" && [d_source $inst] eq $previous} {
             lset units end [list {*}[lindex $units end] $inst]
         } else {
             lappend units [list $inst]
