@@ -158,11 +158,13 @@ integration-figures: $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESI
 # few flops sit together by the pins.
 CLOCK_TREE_CORNERS := slow typ fast
 CLOCK_SPREAD_MAX := clk=registers:0.5 cfg_clk=all:0.3
-# The SRAM clocks are built 1.1 ns ahead of the gather registers at slow,
-# and the lead shrinks with the tree delay at the faster corners. Below
-# each window the SRAM inputs take hold cells again, and above it the
-# write side loses more setup than the plan allows for.
-CLOCK_SRAM_LEAD := clk=slow:0.85:1.5 clk=typ:0.5:0.95 clk=fast:0.35:0.7
+# The SRAM clocks are built up to 0.8 ns ahead of the gather registers at
+# slow, from tree nets within 300 um, which gave leads of 0.3 to 0.8 ns on
+# attempt H5's placement. The lead shrinks with the tree delay at the
+# faster corners. Below each window the SRAM clocks are no longer early by
+# design, and above it the write side loses more setup than the plan
+# allows for.
+CLOCK_SRAM_LEAD := clk=slow:0.25:1.2 clk=typ:0.15:0.75 clk=fast:0.08:0.55
 CLOCK_INSERTION_MAX := clk=slow:2.30
 CLOCK_TREE_BARS = $(foreach bar,$(CLOCK_SPREAD_MAX),--spread $(bar)) $(foreach window,$(CLOCK_SRAM_LEAD),--sram-lead $(window)) \
 	$(foreach bar,$(CLOCK_INSERTION_MAX),--insertion $(bar))

@@ -209,14 +209,20 @@ for {set pass 0} {$pass < 3} {incr pass} {
 # Each SRAM gets a buffer at its clock pin, just outside the halo, on the
 # tree net whose arrival plus that buffer's delay and the wire to it comes
 # closest to the wanted arrival. A net at the fanout limit is passed over.
-# The SRAM clock leads the mean arrival at the gather registers, which take
-# the read data, by 1.1 ns at slow. The 64x64 macro's A_DIN needs up to
-# 0.99 ns of hold at slow and 0.35 ns at fast against a register
-# clock-to-output of 0.37 and 0.17 ns, and the lead shrinks with the tree
-# delay to about 0.5 ns at fast (the plan's Timing budgets derive it).
-# Writes into the SRAMs keep about 4 ns of setup, and the read gains the
-# lead.
-set sram_clock_lead 1.1
+# The SRAM clock is meant to lead the mean arrival at the gather registers,
+# which take the read data, by 0.8 ns at slow, and about 0.35 ns at fast,
+# where the tree is 0.4 times as long. An SRAM input needs up to 0.85 ns of
+# hold at slow (0.99 ns on the 64x64 A_DIN) against a register
+# clock-to-output of 0.44 ns, so the lead takes most of the hold delay off
+# the SRAM inputs. Writes into the SRAMs keep over 4 ns of setup, and the
+# read gains the lead.
+set sram_clock_lead 0.8
+
+# Taps are sought within 300 um, the trunk spacing. Attempt H3 took them up
+# to 754 um away, high in the tree, and the unbuffered branch wires loaded
+# the nets that the registers hang from: the spread ended at 0.513 ns
+# against 0.310 in attempt H1, whose taps lay within 410 um.
+set sram_reach 300
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 set buffer_delay 0.15
 
@@ -236,41 +242,22 @@ set target [expr {[tcl::mathop::+ {*}$gather_arrivals] / double([llength $gather
 
 set candidates [buffer_nets_below $clock_net clkbuf_gate_*]
 
-# A branch longer than the trunk spacing gets a repeater halfway, and its
-# tap is then sought one buffer delay earlier. With the lead, the taps lie
-# high in the tree, up to 800 um from the SRAM.
-set repeater_distance 300
 foreach pin $sram_clock_pins {
     set inst [$pin getInst]
     lassign [beside_macro_pin $pin 0 0] x y
-    set wanted [expr {$target - $sram_clock_lead - $buffer_delay}]
-    lassign [nearest_tree_net $candidates $x $y $wanted inf 8] best distance miss
-    if {$best ne "" && $distance > $repeater_distance} {
-        lassign [nearest_tree_net $candidates $x $y [expr {$wanted - $buffer_delay}] inf 8] best distance miss
-    }
+    lassign [nearest_tree_net $candidates $x $y [expr {$target - $sram_clock_lead - $buffer_delay}] $sram_reach 8] best distance miss
     if {$best eq ""} {
         error "no clk tree net has room for [$inst getName]"
     }
     regexp {(u_[a-z0-9]+)\.u_macro$} [$inst getName] -> wrapper
-    set tap $best
-    if {$distance > $repeater_distance} {
-        set box [$best getTermBBox]
-        set repeater [odb::dbInst_create $block $buffer_master clkbuf_${wrapper}_repeater]
-        set tap [odb::dbNet_create $block clknet_${wrapper}_repeater]
-        $tap setSigType CLOCK
-        [$repeater findITerm A] connect $best
-        [$repeater findITerm X] connect $tap
-        $repeater setLocation [expr {(([$box xMin] + [$box xMax]) / 2 + $x) / 2}] [expr {(([$box yMin] + [$box yMax]) / 2 + $y) / 2}]
-        $repeater setPlacementStatus PLACED
-    }
     set buffer [odb::dbInst_create $block $buffer_master clkbuf_$wrapper]
-    [$buffer findITerm A] connect $tap
+    [$buffer findITerm A] connect $best
     set net [odb::dbNet_create $block clknet_$wrapper]
     $net setSigType CLOCK
     [$buffer findITerm X] connect $net
     $pin connect $net
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    puts [format "%s/A_CLK: buffer on %s, %.0f um away%s, estimated %.3f ns from %.3f, the gather mean less the lead" \
-        [$inst getName] [$best getName] $distance [expr {$tap ne $best ? " with a repeater" : ""}] $miss [expr {$target - $sram_clock_lead}]]
+    puts [format "%s/A_CLK: buffer on %s, %.0f um away, estimated %.3f ns from %.3f, the gather mean less the lead" \
+        [$inst getName] [$best getName] $distance $miss [expr {$target - $sram_clock_lead}]]
 }

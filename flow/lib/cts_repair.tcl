@@ -15,10 +15,13 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair
-# Hold is left to global route, after the subtree balance there. In attempt
-# H3 hold repair here put three delay cells on a multiply path whose clocks
-# the balance then moved, and the path ended 0.615 ns short of setup at
-# global route.
+repair_setup $setup_margin
+repair_hold $hold_margin $hold_setup_guard
+detailed_placement
+
+# Legalising the hold buffers moves cells in the crowded channels, so setup
+# is repaired once more on the legal placement.
+estimate_parasitics -placement
 repair_setup $setup_margin
 detailed_placement
 # No optimize_mirroring: the installed build visits nets of equal wirelength
