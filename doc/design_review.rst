@@ -388,3 +388,88 @@ record Release 1.1: the SATURATED ECO).
        reset stays in the copied data cone.
      - Sign-off check ``equiv``, four-state simulation of the patched RTL.
      - closed
+
+Release 1.2: clocking
+---------------------
+
+Release 1.2 re-implements release 1.1 with a smaller ``clk`` tree, SRAM
+clocks that lead the registers, scan chains ordered by clock leaf and the
+inputs' hold repaired to the timing views' requirement. The plan's clocking
+was reviewed after attempt H3, against the requirements and the plan alone,
+and the rows below are its faults. Attempts H4 and H5 are in the run record Release 1.2: power and area
+recovery.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 28 22 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C1
+     - At a lead of 0.8 ns the 64x64 macro's ``A_DIN``, which needs 0.99 ns
+       of hold at slow and not the 0.85 ns of the 256x32 ``A_ADDR``, misses
+       hold by about 0.05 ns at slow, and every other SRAM input lies
+       inside the 0.1 ns hold margin, so repair puts a delay cell back on
+       most of them. The plan's fast-to-slow ratio of 0.44 was also wrong
+       (1.05 / 2.64 is 0.40).
+     - High
+     - The plan derives the lead from the 64x64 table and the ratio of
+       0.40. A lead of 1.1 ns from taps up to 900 um away (attempt H4)
+       unbalanced the register tree and was dropped. The release takes
+       taps within 300 um, which give 0.3 to 0.8 ns, and the SRAM inputs
+       keep the hold cells that the shortfall needs.
+     - ``make hold-cells`` (SRAM class), sign-off check ``slack``.
+     - open: attempt H5 kept 438 SRAM hold cells
+   * - C2
+     - The lead windows of ``make clock-tree`` start below the leads that
+       the hold tables ask for, and the lead is taken against the mean of
+       all registers, not each macro's own pin registers. A macro 0.2 ns
+       short of its lead passes the check while all its inputs take hold
+       cells.
+     - Medium
+     - The windows hold the SRAM clocks early by design, and the hold that
+       a short lead costs is counted by ``make hold-cells`` and repaired.
+       A per-macro lead against its own pin registers is not checked.
+     - ``make clock-tree``, ``make hold-cells``.
+     - open, listed in the run record
+   * - C3
+     - The subtree balance at global route and in the ECO never sees the
+       SRAM clock pins, and an SRAM branch net, with its single load, could
+       be taken as the new feed of a late subtree, which would hang
+       registers on the early SRAM clock.
+     - Medium
+     - SRAM branch nets (``clknet_u_*``) are never taken as a feed. The
+       lead after the balance is measured, not targeted again.
+     - ``make clock-tree`` on the final database.
+     - closed in attempt H5 (clk registers spread 0.449 ns)
+   * - C4
+     - One virtual-clock input delay serves both corners, so the slow view
+       is padded to about 0 ns where 0.5 ns would do. ``m_axis_tready``
+       also owns the block's tightest setup path to ``out_free``, and the
+       short and long paths share their last gates, where repair will not
+       pad under the 0.3 ns setup guard.
+     - Medium
+     - None in the flow. OpenSTA keeps no input delay per corner, and the
+       shared gates of ``m_axis_tready`` are the RTL's. Its view figure
+       stays over 0.5 ns.
+     - ``make port-hold``.
+     - open: ``scan_in[4]`` 0.720 ns in H5
+   * - C5
+     - Without dummy loads ``cfg_clk`` has no balance pass, and the fanout
+       split adds a stage to one branch of its root.
+     - Low
+     - None. The ``cfg_clk`` spread is measured.
+     - ``make clock-tree`` (``cfg_clk`` bar 0.3 ns).
+     - closed in attempt H5 (0.008 ns)
+   * - C6
+     - The chain ordering kept a register behind its predecessor only when
+       its D net was the predecessor's Q net, so a buffer between the two
+       stages of a synchroniser would split the pair.
+     - Low
+     - The D input is traced through buffers, as the stitching does.
+     - Sign-off check ``crossings``, ``make scan-sim``.
+     - closed in attempt H5 (``crossings`` and ``scan-sim`` pass)

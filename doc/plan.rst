@@ -374,8 +374,8 @@ keeps its flops but takes them leaf net by leaf net, a leaf's flops
 together where the serpentine first reaches that leaf, with a flop that
 takes its D from the flop before it left behind that flop
 (``flow/lib/scan_order.tcl``). A shift link within one leaf never needed a
-hold cell in attempt H1, while 620 of 3,119 links across leaf nets did. The
-ordering takes the links across leaf nets from 3,116 to 1,162 on the same
+hold cell in attempt H1, while 620 of its 3,119 links across leaf nets did. The
+ordering takes the links across leaf nets from 3,116 to 1,165 on the tie-merged
 placement.
 
 The SRAM macros are not on the chains. Their BIST inputs are tied off, and
@@ -462,7 +462,7 @@ spread of arrivals over the ``clk`` registers and 0.3 ns over all ``cfg_clk``
 sinks. The SRAM clock pins are clocked early by design, so we hold their
 lead instead. The lead is the registers' mean arrival minus the arrival at a
 macro, and for both the earliest and the latest macro it must lie within
-0.4 to 1.2 ns at slow, 0.25 to 0.75 ns at typical and 0.15 to 0.55 ns at
+0.25 to 1.2 ns at slow, 0.15 to 0.75 ns at typical and 0.08 to 0.55 ns at
 fast. The windows shrink with the tree delay at the faster corners. The mean
 register insertion of ``clk`` must be at most 2.30 ns at slow.
 
@@ -886,14 +886,18 @@ where the lead is at least
 * 0.85 + 0.15 - 0.44 = 0.56 ns at slow, and
 * 0.34 + 0.15 - 0.17 = 0.32 ns at fast.
 
-The lead is set at slow and shrinks with the tree delay, which is about 0.44
-times as long at fast (1.05 ns against 2.64 ns of mean insertion in release
-1.1), so the fast figure binds and asks for 0.73 ns at slow. We build the
-SRAM branch 0.8 ns ahead of the gather mean at slow. The write side into
-the SRAM loses the lead from its 5.5 ns of setup margin, and the banked
-read gains it, so its margin grows from 0.57 ns to 1.37 ns in the budget
-below. The derate allowance between an SRAM and a register stays at
-0.26 ns, which already took the two to share only the first buffers.
+The 64x64 macro's ``A_DIN`` needs more, 0.99 ns at slow and 0.35 ns at
+fast, so 0.70 and 0.33 ns. The lead is set at slow and shrinks with the
+tree delay, which is about 0.40 times as long at fast (1.05 ns against
+2.64 ns of mean insertion in release 1.1), so the fast figure binds and
+asks for about 0.85 ns at slow, and 1.1 ns with the 5% derate on the
+unshared clock path. The SRAM branch is built up to 0.8 ns ahead of the
+gather mean at slow, from a tree net within 300 um of the SRAM. Taps up to
+900 um away, which a lead of 1.1 ns needs, loaded the nets that the
+registers hang from and unbalanced the tree (attempt H4), so the release
+takes what the near nets give, 0.3 to 0.8 ns in attempt H5, and hold repair
+covers the rest. The write side into the SRAM loses the lead from its
+5.5 ns of setup margin, and the banked read gains it.
 
 The SRAMs also limit the slew at their inputs to 0.595 ns at slow, where
 the cells allow 2.5 ns. The ECO stage gives each SRAM input whose slew is

@@ -32,3 +32,6 @@ rep-4-signoff,fcdc7b9,signoff,1668x1112,8,38287,596811,61.1,0.195,0.000,0.054,0,
 rep-5-signoff,b8e22ac,signoff,1668x1112,8,38107,595063,60.9,0.135,0.000,0.082,0,0,1287,21016,runs/release_1_0_1.rst
 final-1-signoff,6d23884,signoff,1668x1112,8,38107,595063,60.9,0.135,0.000,0.082,0,0,1287,21016,runs/release_1_0_1.rst
 final-2-signoff,6d23884,signoff,1668x1112,8,38107,595063,60.9,0.135,0.000,0.082,0,0,1287,21016,runs/release_1_0_1.rst
+attempt-h1-signoff,334a079,signoff,1668x1112,8,37442,580574,54.5,0.358,0.0,0.094,0,0,1133,,runs/release_1_2.rst
+attempt-h3-signoff,f1874b9,signoff,1668x1112,8,33054,545657,52.6,0.229,0.0,0.076,0,0,762,,runs/release_1_2.rst
+attempt-h5-signoff,4cd14e5,signoff,1668x1112,8,33033,545356,52.6,0.165,0.0,0.034,0,0,765,,runs/release_1_2.rst
