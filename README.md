@@ -25,7 +25,7 @@ spread through the engine's rows and do not show at this scale.
 | 1.2 (power and area recovery) | not yet | in work; the flow on `main` is release 1.2's, and its best attempt (H5) misses power, hold-cell and input-hold targets (signoff/pending, run record Release 1.2) |
 
 A clean `make signoff` of `main` builds release 1.2's flow and ends
-`SIGNOFF FAIL` on the power goals and the record, which `signoff/pending`
+`SIGNOFF OPEN` on the power goals and the record, which `signoff/pending`
 lists. Release 1.1 is rebuilt from `6d23884`.
 
 Release 1.0.1 and release 1.1 are signed off at commit `6d23884`.
