@@ -420,7 +420,8 @@ recovery.
      - The plan derives the lead from the 64x64 table and the ratio of
        0.40. A lead of 1.1 ns from taps up to 900 um away (attempt H4)
        unbalanced the register tree and was dropped. The release takes
-       taps within 300 um, which give 0.3 to 0.8 ns, and the SRAM inputs
+       taps within 300 um, which gave leads of 0.18 to 0.67 ns at slow at the
+       tree stage of attempt H5, and the SRAM inputs
        keep the hold cells that the shortfall needs.
      - ``make hold-cells`` (SRAM class), sign-off check ``slack``.
      - open: attempt H5 kept 438 SRAM hold cells
@@ -473,3 +474,91 @@ recovery.
      - The D input is traced through buffers, as the stitching does.
      - Sign-off check ``crossings``, ``make scan-sim``.
      - closed in attempt H5 (``crossings`` and ``scan-sim`` pass)
+
+Release 1.2: SRAM taps and clock spacing
+----------------------------------------
+
+Attempts H6 and H7 changed the clocking again: a spacing rule on every
+clock net, and SRAM clocks tapped higher in the tree through a buffer at
+the tapped net's driver. A reader with no part in either change reviewed
+them against the requirements and the plan, and the rows below are the
+faults found. Neither change is in the flow on ``main``. The runs are in
+the run record Release 1.2: power and area recovery.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 28 22 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - D1
+     - At the plan's fast-to-slow ratio of 0.40 a lead of 0.95 ns is
+       0.38 ns at fast, where the 64x64 ``A_DIN`` needs about 0.43 ns with
+       the derate. The latest macro would then miss hold at fast.
+     - High
+     - None in the tree. The leads are read at every corner on the final
+       database, and any hold that a short lead costs is repaired and
+       counted.
+     - ``make clock-tree`` (lead windows), ``make hold-cells`` (SRAM
+       class), sign-off check ``slack``.
+     - open: attempt H11 kept 182 SRAM hold cells, against 438 in H5
+   * - D2
+     - Nothing holds the lead after the tree stage. The balance at global
+       route and in the ECO chains or moves a tree buffer on its registers
+       alone, and a far tap that hangs below it moves with it.
+     - Medium
+     - None. The lead is measured, not targeted again.
+     - ``make clock-tree`` (lead windows) on the final database.
+     - open
+   * - D3
+     - The spacing rule takes three tracks for every clock wire, and the
+       overflow-free global route was measured without it.
+     - Medium
+     - The rule was dropped. Global route could not end without overflow
+       with it on Metal2 to Metal5, Metal3 to Metal5 or Metal4 and Metal5
+       (attempts H6, H9, H8).
+     - Global route logs of H6, H8 and H9 (GRT-0273).
+     - closed, the rule is not in the flow
+   * - D4
+     - The rule stands on nets that repair changes, and ODB-0445 was not
+       shown to come from the tree builder alone.
+     - Medium
+     - As D3.
+     - None.
+     - closed with D3
+   * - D5
+     - Repeaters are placed on a straight line with no check against the
+       macros, their halos or the notch, and a chain from north of the
+       masking columns could cross one unplanned.
+     - Low
+     - None. Legalisation moves a misplaced repeater.
+     - The tree stage's legalisation (max displacement 28.7 um in H7) and
+       ``check_placement``.
+     - open; in H7 every repeater landed among the standard cells
+   * - D6
+     - A pin with a column on both sides counts as a channel pin, so
+       ``u_bank0``, ``u_bank1`` and ``u_coef1`` get ``u_coef1`` as their
+       eastern column, with a crossing outside the core.
+     - Low
+     - The crossing is taken only between two columns under 180 um apart.
+     - The tree stage's log (``4_1_cts.log``).
+     - fixed in attempt H8
+   * - D7
+     - The near tap is chosen by miss plus wire and only then held to the
+       tolerance, so a nearer qualifying net can lose to one that fails.
+     - Low
+     - The nearest net within the tolerance is taken.
+     - The tree stage's log.
+     - fixed in attempt H8, with the same taps as H7
+   * - D8
+     - The plan's account of H3, H4 and H5 disagreed with the run record.
+     - Low
+     - The plan's Timing budgets and row C1 give H5's leads from the tree
+       stage's figures. The plan describes the flow on ``main``, which
+       holds none of H6 to H12.
+     - The plan, section Timing budgets.
+     - closed

@@ -895,7 +895,8 @@ unshared clock path. The SRAM branch is built up to 0.8 ns ahead of the
 gather mean at slow, from a tree net within 300 um of the SRAM. Taps up to
 900 um away, which a lead of 1.1 ns needs, loaded the nets that the
 registers hang from and unbalanced the tree (attempt H4), so the release
-takes what the near nets give, 0.3 to 0.8 ns in attempt H5, and hold repair
+takes what the near nets give, leads of 0.18 to 0.67 ns at slow at the
+tree stage of attempt H5, and hold repair
 covers the rest. The write side into the SRAM loses the lead from its
 5.5 ns of setup margin, and the banked read gains it.
 

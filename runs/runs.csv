@@ -35,3 +35,6 @@ final-2-signoff,6d23884,signoff,1668x1112,8,38107,595063,60.9,0.135,0.000,0.082,
 attempt-h1-signoff,334a079,signoff,1668x1112,8,37442,580574,54.5,0.358,0.0,0.094,0,0,1133,,runs/release_1_2.rst
 attempt-h3-signoff,f1874b9,signoff,1668x1112,8,33054,545657,52.6,0.229,0.0,0.076,0,0,762,,runs/release_1_2.rst
 attempt-h5-signoff,4cd14e5,signoff,1668x1112,8,33033,545356,52.6,0.165,0.0,0.034,0,0,765,,runs/release_1_2.rst
+rep-h5a-signoff,5db7b5b,signoff,1668x1112,8,,545360,,0.165,0.0,0.034,0,0,765,,runs/release_1_2.rst
+attempt-h11-signoff,275f308,signoff,1668x1112,8,,541060,,0.043,,0.062,,0,542,,runs/release_1_2.rst
+attempt-h12-eco,33d4e99,eco,1668x1112,8,,,,0.076,,0.103,,0,,,runs/release_1_2.rst

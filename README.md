@@ -22,11 +22,14 @@ spread through the engine's rows and do not show at this scale.
 | Release | Built by commit | State |
 |---|---|---|
 | 1.1 (1.0.1 with the SATURATED ECO) | `6d23884` | signed off, repeatable build, current |
-| 1.2 (power and area recovery) | not yet | in work; the flow on `main` is release 1.2's, and its best attempt (H5) misses power, hold-cell and input-hold targets (signoff/pending, run record Release 1.2) |
+| 1.2 (power and area recovery) | not yet | in work; the flow on `main` is attempt H5's, which misses the power, hold-cell and input-hold targets (signoff/pending, run record Release 1.2) |
 
-A clean `make signoff` of `main` builds release 1.2's flow and ends
-`SIGNOFF OPEN` on the power goals and the record, which `signoff/pending`
-lists. Release 1.1 is rebuilt from `6d23884`.
+A clean `make signoff` of `main` builds attempt H5's flow. Rep-h5a, a clean
+clone of `5db7b5b` on 8 threads, repeated H5's figures and ended `SIGNOFF
+OPEN campbellite_chn: 27 passed; open: goals, record`, which
+`signoff/pending` lists. Later attempts (H6 to H12) cut the hold cells to
+542 but have not yet kept the `clk` spread under 0.5 ns, and stay off
+`main`. Release 1.1 is rebuilt from `6d23884`.
 
 Release 1.0.1 and release 1.1 are signed off at commit `6d23884`.
 Two `make signoff` runs from two clean clones of that commit, final-1 and
