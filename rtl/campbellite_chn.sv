@@ -68,6 +68,7 @@ module campbellite_chn #(
   logic        accept_en;
   logic        flush;
   logic [3:0]  in_count;
+  logic        in_inflight;
   logic [31:0] in_data;
   logic        in_pop;
   logic        out_push;
@@ -186,6 +187,7 @@ module campbellite_chn #(
     .accept_en     (accept_en),
     .flush         (flush),
     .in_count      (in_count),
+    .in_inflight   (in_inflight),
     .in_data       (in_data),
     .in_pop        (in_pop)
   );
@@ -232,6 +234,7 @@ module campbellite_chn #(
     .accept_en     (accept_en),
     .flush         (flush),
     .in_count      (in_count),
+    .in_inflight   (in_inflight),
     .in_data       (in_data),
     .in_pop        (in_pop),
     .out_push      (out_push),

@@ -21,6 +21,7 @@ module chn_frame_sched
   output logic       accept_en,
   output logic       flush,
   input  logic [3:0] in_count,
+  input  logic       in_inflight,
   input  logic [5:0] out_free,
   input  logic       out_push,
   output logic       restart,
@@ -83,8 +84,11 @@ module chn_frame_sched
   assign room = !level_valid[2] || {1'b0, out_free} >= 7'(pending_pushes) + 7'd8;
   assign start_slot = may_start && (take_frame || drain_frame) && room;
   assign frame_start = start_slot && take_frame;
+  // A sample in the pin register, or one that s_axis_tready still admits in
+  // the cycle after the stop request, is not yet in in_count. The run must
+  // not end while in_inflight is high, or a complete frame would be lost.
   assign drained = !slot_active && idle_cycles >= 4'(FRAME_GAP) && pending_pushes == 5'd0
-                && !level_valid[1] && !level_valid[2] && !take_frame;
+                && !level_valid[1] && !level_valid[2] && !take_frame && !in_inflight;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin

@@ -1,7 +1,9 @@
 // Input stream FIFO, eight samples with the head word visible on in_data.
 // A transfer is registered at the pin and written into the FIFO in the next
 // cycle. s_axis_tready is a register, so it is set only when the FIFO can
-// still take a word after the transfer that may be in flight.
+// still take a word after the transfer that may be in flight. in_count holds
+// the words in the FIFO; in_inflight is high while a word taken at the pin
+// is not yet counted or while s_axis_tready still allows a transfer.
 module chn_stream_in (
   input  logic        clk,
   input  logic        rst_async_n,
@@ -12,6 +14,7 @@ module chn_stream_in (
   input  logic        accept_en,
   input  logic        flush,
   output logic [3:0]  in_count,
+  output logic        in_inflight,
   output logic [31:0] in_data,
   input  logic        in_pop
 );
@@ -27,6 +30,7 @@ module chn_stream_in (
 
   assign transfer = s_axis_tvalid && s_axis_tready;
   assign pop = in_pop && in_count != 4'd0;
+  assign in_inflight = taken || s_axis_tready;
 
   always_comb begin
     if (flush)
