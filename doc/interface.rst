@@ -193,8 +193,9 @@ Frames
 A tree frame is four input samples: frame ``f`` holds input samples
 ``4f`` to ``4f+3``, counted from START. It gives level-two samples ``2f`` and
 ``2f+1`` and level-three sample ``f``, so exactly one sample of each
-channel. The block emits the eight channel samples of frame ``f`` together,
-in ascending ``m_axis_tdest`` order, and frames in order.
+channel. The block emits the eight channel samples of frame ``f`` after
+those of frame ``f-1``, in ascending ``m_axis_tdest`` order. With
+``m_axis_tready`` high they leave in pairs, ``256/LANES`` cycles apart.
 
 Every result of frame ``f`` uses the coefficients of the plan that is active
 for frame ``f`` (see PLAN_NEXT below), at every level. Delay-line contents
@@ -206,7 +207,9 @@ frame's channel samples therefore leave the block while input frame
 ``f+2`` is being processed, or during the drain that follows a STOP. With a
 continuous input and ``m_axis_tready`` high, the block accepts one input
 sample every ``256/LANES`` cycles and emits one channel sample every
-``128/LANES`` cycles on average.
+``128/LANES`` cycles on average. The block never takes input faster than
+this, so a source at that rate keeps any backlog that the clear or a stall
+has built.
 
 Streams
 -------
@@ -215,10 +218,10 @@ Both streams follow AXI4-Stream: a transfer happens in a cycle with
 ``tvalid`` and ``tready`` both high, and ``m_axis_tvalid``, once high, stays
 high with ``m_axis_tdata`` and ``m_axis_tdest`` unchanged until the transfer.
 
-``s_axis_tready`` is high only while the engine runs (after clearing, before
-a STOP) and the input FIFO (8 samples) has room. The engine starts a frame
+``s_axis_tready`` is high only after the clear and before a STOP, while the
+input FIFO (8 samples) has room. The engine starts a frame
 when the input FIFO holds four samples and the output FIFO (32 channel
-samples) has room for the eight channel samples that level three will emit
+samples, besides the one held in the registered ``m_axis`` output) has room for the eight channel samples that level three will emit
 in that frame. The first two frames after START, in which level three has
 no frame yet, emit nothing and need no room, so they start even while the
 output FIFO is full of samples from the previous run. A stall on
@@ -242,7 +245,8 @@ The port is a four-phase handshake on ``cfg_clk``:
 #. The block performs the access and raises ``reg_ack``. After a read,
    ``reg_rdata`` is valid while ``reg_ack`` is high.
 #. The host lowers ``reg_req``, in any cycle after it has seen ``reg_ack``.
-#. The block lowers ``reg_ack`` in the cycle after it samples ``reg_req`` low.
+#. The block lowers ``reg_ack`` at the second rising edge of ``cfg_clk`` at
+   which ``reg_req`` is low.
 
 The block takes a new access only after it has sampled ``reg_req`` low (or
 been reset by ``cfg_rst_n``) and its own internal handshake to the ``clk``
@@ -261,7 +265,9 @@ Register map
 ~~~~~~~~~~~~
 
 ``reg_addr`` is a word address. Unlisted addresses read as 0, and writes to
-them have no effect and set no error.
+them have no effect and set no error. Bits not listed read as 0, and writes
+to them are ignored. Writes to ID, FRAME and SWITCHED_AT have no effect and
+set no error.
 
 .. list-table::
    :header-rows: 1
@@ -278,7 +284,9 @@ them have no effect and set no error.
    * - 0x0001
      - CONTROL
      - W
-     - Bit 0 START, bit 1 STOP (write 1). Reads 0.
+     - Bit 0 START, bit 1 STOP (write 1). Reads 0. With both bits set, a
+       write while stopped starts the engine and ignores STOP, and one while
+       running refuses START and performs STOP.
    * - 0x0002
      - STATUS
      - R, W1C
@@ -293,7 +301,8 @@ them have no effect and set no error.
    * - 0x0004
      - PLAN_ACTIVE
      - R/W
-     - Bits 1:0, the plan used by the next frame. Reset value 0.
+     - Bits 1:0, the active plan, which the next frame uses unless a pending
+       switch takes effect there. Reset value 0.
    * - 0x0005
      - PLAN_NEXT
      - R/W
@@ -323,7 +332,7 @@ them have no effect and set no error.
 
 In each coefficient word the higher-numbered coefficient is in bits 31:16.
 Words for splitter 7, and masking word ``j = 7``, are stored and read back
-but never used. FRAME, SWITCHED_AT and SWITCH_FRAME are 32 bits wide. All
+but never used. Writes to them follow the busy rule of their plan. FRAME, SWITCHED_AT and SWITCH_FRAME are 32 bits wide. All
 registers but the coefficient memories return to their reset values on
 ``rst_n``. STATUS, PLAN_NEXT, SWITCH_FRAME, FRAME and SWITCHED_AT reset to 0.
 
@@ -403,7 +412,9 @@ PLAN_NEXT replaces a pending switch. When level one is about to take frame
 ``f`` and a switch is pending for frame ``F``, the switch takes effect if
 ``(f - F) mod 2^32 < 2^31``: PLAN_ACTIVE becomes the armed plan for frame
 ``f`` and everything after it, SWITCHED_AT becomes ``f``, and
-SWITCH_PENDING falls. A frame number that has already passed therefore
+SWITCH_PENDING falls. The switch is made when level one takes frame ``f``,
+so while the input is paused SWITCH_PENDING stays high and PLAN_ACTIVE
+shows the old plan. A frame number that has already passed therefore
 switches at the next frame. The host reads SWITCHED_AT to learn where the
 switch landed.
 
@@ -414,8 +425,8 @@ frame 102 if the write arrives before level one takes frame 102.
 Coefficient writes
 ~~~~~~~~~~~~~~~~~~
 
-A plan is busy while the engine runs and the plan is active, and while any
-frame that carries it is still to finish level three. A write to a busy
+A plan is busy while RUNNING is high (the clear and the drain included) and
+the plan is active, and while any frame that carries it is still to finish level three. A write to a busy
 plan's coefficients is acknowledged, not performed, and sets ERROR. A
 pending plan is not busy, so a host loads the next plan and then arms the
 switch. A read is always performed.
@@ -511,7 +522,8 @@ Requests that meet
    * - START while running, clearing or draining
      - Refused, ERROR set
    * - STOP while clearing
-     - The clear finishes, and the engine stops with no frame run.
+     - The clear finishes, and the engine stops with no frame run. DRAINING
+       can be high for a few cycles after the clear.
    * - ``s_axis`` transfer in the cycle that STOP takes effect
      - The order is free. The sample is kept if ``s_axis_tready`` was high in
        that cycle.

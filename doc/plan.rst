@@ -316,7 +316,10 @@ a transfer while the logic behind it is in reset, even before the first
 a memory pin does not change inside its setup window and the stored plans
 survive ``rst_n``. A reset that asserted asynchronously at the SRAM pin
 registers would reach them unevenly and could turn a coefficient write for
-one plan into a write to another.
+one plan into a write to another. The coefficient write enable also depends
+on the input FIFO count, so a host write granted in the cycle in which
+``rst_n`` asserts may or may not be performed. The replay after the reset
+writes the word again.
 
 ``rst_n`` must stay low for at least four ``clk`` cycles with ``clk``
 running. A shorter pulse can empty the FIFOs through ``rst_async_n`` while
