@@ -8,6 +8,11 @@ module campbellite_chn_tb;
   localparam int ACK_TIMEOUT = 400;
   localparam real CFG_PERIOD_NS = 20.0;
 
+  // STOP sweeps, in clk cycles after reg_req rises for STOP or for START
+  localparam int SAMPLE_OFFSETS = 12;
+  localparam int CLEAR_OFFSET_FIRST = 252;
+  localparam int CLEAR_OFFSET_LAST = 265;
+
   // A stalled output must stop the input within two frames plus both FIFOs (8 + 8 + 16 samples).
   localparam int STALL_INPUT_LIMIT = 32;
 
@@ -1588,6 +1593,13 @@ module campbellite_chn_tb;
     expect_reg(REG_FRAME, 0, "FRAME after STOP during the clear");
     if (in_index != 0)
       check_fail($sformatf("%0d input samples accepted after STOP during the clear", in_index));
+
+    // past_switch is taken because its first frames are not all zero.
+    load_case("past_switch");
+    load_plan(case_plan, case_plan);
+    configure(case_tree, case_plan);
+    sweep_stop_against_sample();
+    sweep_stop_after_clear();
   endtask
 
   task automatic start_engine_no_wait();
@@ -1600,6 +1612,139 @@ module campbellite_chn_tb;
     if (!acked)
       check_fail("no reg_ack for START");
     host_lower();
+  endtask
+
+  // STOP against the last samples of a frame
+
+  longint ready_high_cycle = 0;
+
+  always @(negedge clk)
+    if (s_axis_tready)
+      ready_high_cycle = clk_cycle;
+
+  function automatic string cycles_text(input int count);
+    return count == 1 ? "1 cycle" : $sformatf("%0d cycles", count);
+  endfunction
+
+  // Every frame complete at STOP must leave whole while the engine drains, and
+  // nothing more. The engine is stopped here, so its last samples are at most
+  // the output FIFO's depth away.
+  task automatic check_stop_outcome(input bit saw_running, input bit saw_draining, input string where);
+    int frames;
+    frames = in_index / 4;
+    wait_clk(frame_cycles);
+    if (out_index < out_limit)
+      check_fail($sformatf("frame %0d lost %s: %0d of %0d channel samples left", out_index / 8, where,
+                           out_index, out_limit));
+    if (extra_count != 0)
+      check_fail($sformatf("%0d extra channel samples %s", extra_count, where));
+    if (frames > 0 && !(saw_running && saw_draining))
+      check_fail($sformatf("DRAINING with RUNNING not seen %s", where));
+    expect_reg(REG_FRAME, frames, {"FRAME ", where});
+    expect_status(0, where);
+
+    // a lost frame is reported here and not carried into the next START
+    out_limit = out_index;
+  endtask
+
+  // Three samples of frame 0 wait in the input FIFO, and the fourth is offered
+  // a swept number of cycles after reg_req rises for STOP. STOP performed in
+  // cycle c holds s_axis_tready high through c+1, so a sample taken one or two
+  // cycles before the fall met the STOP, and one offered later is refused.
+  task automatic sweep_stop_against_sample();
+    bit saw_running;
+    bit saw_draining;
+    longint raise_cycle;
+    int offset;
+    int lead;
+    int outcomes [4];
+    string where;
+
+    // Two passes, because the port's latency can move by a cycle with the
+    // phase of cfg_clk, and one pass may then skip cycle c or c+1.
+    set_watchdog(6 * SAMPLE_OFFSETS, 0);
+    outcomes = '{default: 0};
+    for (int trial = 0; trial < 2 * SAMPLE_OFFSETS; trial++) begin
+      offset = trial % SAMPLE_OFFSETS;
+      restart_stream(4, 8);
+      set_input_limit(3);
+      start_engine(0);
+      wait_inputs(3);
+      wait_clk(8);
+
+      fork
+        stop_engine();
+        begin
+          @(posedge reg_req);
+          raise_cycle = clk_cycle;
+          while (clk_cycle < raise_cycle + offset)
+            @(negedge clk);
+          set_input_limit(4);
+        end
+      join
+      out_limit = 8 * (in_index / 4);
+
+      if (in_index == 4) begin
+        lead = int'(ready_high_cycle - in_cycle[3]) + 1;
+        outcomes[lead > 2 ? 0 : 3 - lead]++;
+        where = {"with the fourth sample taken ", cycles_text(lead), " before s_axis_tready fell"};
+      end else begin
+        outcomes[3]++;
+        where = "with the fourth sample refused";
+      end
+      $display("STOP %s, offered %0d cycles after reg_req rose", where, offset);
+      wait_stopped(saw_running, saw_draining);
+      check_stop_outcome(saw_running, saw_draining, {"after STOP ", where});
+    end
+
+    $display("fourth sample against STOP: %0d taken three or more cycles before s_axis_tready fell, %0d two cycles before, %0d one cycle before, %0d refused",
+             outcomes[0], outcomes[1], outcomes[2], outcomes[3]);
+    foreach (outcomes[i])
+      if (outcomes[i] == 0)
+        check_fail("the STOPs against the fourth sample missed a case");
+  endtask
+
+  // The input is offered every cycle from the end of the clear, and STOP is
+  // raised so that it is performed a few cycles after s_axis_tready rises.
+  task automatic sweep_stop_after_clear();
+    bit saw_running;
+    bit saw_draining;
+    longint start_cycle;
+    int lead;
+    int met;
+    string where;
+
+    set_watchdog(3 * (CLEAR_OFFSET_LAST - CLEAR_OFFSET_FIRST + 1), 0);
+    met = 0;
+    for (int offset = CLEAR_OFFSET_FIRST; offset <= CLEAR_OFFSET_LAST; offset++) begin
+      restart_stream(input_count, output_count);
+      set_input_limit(input_count);
+      fork
+        start_engine_no_wait();
+        begin
+          @(posedge reg_req);
+          start_cycle = clk_cycle;
+        end
+      join
+      while (clk_cycle < start_cycle + offset)
+        @(negedge clk);
+      stop_engine();
+      out_limit = 8 * (in_index / 4);
+
+      where = $sformatf("%0d cycles after START with %0d input samples taken", offset, in_index);
+      if (in_index >= 4) begin
+        lead = int'(ready_high_cycle - in_cycle[4 * (in_index / 4) - 1]) + 1;
+        met += lead <= 2;
+        where = $sformatf("%s, frame %0d complete %s before s_axis_tready fell", where, in_index / 4 - 1,
+                          cycles_text(lead));
+      end
+      $display("STOP %s", where);
+      wait_stopped(saw_running, saw_draining);
+      check_stop_outcome(saw_running, saw_draining, {"after STOP ", where});
+    end
+
+    if (met == 0)
+      check_fail("no STOP after the clear met the last sample of a frame");
   endtask
 
   task automatic test_past_switch();

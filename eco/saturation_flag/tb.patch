@@ -14,10 +14,10 @@ diff -ruN a/tb/campbellite_chn_tb.sv b/tb/campbellite_chn_tb.sv
 +  localparam int TRIAL_LEAD = 64;
 +  localparam int TRIAL_DELAYS = 256;
 +
-   // A stalled output must stop the input within two frames plus both FIFOs (8 + 8 + 16 samples).
-   localparam int STALL_INPUT_LIMIT = 32;
- 
-@@ -31,6 +37,7 @@
+   // STOP sweeps, in clk cycles after reg_req rises for STOP or for START
+   localparam int SAMPLE_OFFSETS = 12;
+   localparam int CLEAR_OFFSET_FIRST = 252;
+@@ -36,6 +42,7 @@
    localparam logic [31:0] STATUS_ERROR = 32'h04;
    localparam logic [31:0] STATUS_PENDING = 32'h08;
    localparam logic [31:0] STATUS_DRAINING = 32'h10;
@@ -25,7 +25,7 @@ diff -ruN a/tb/campbellite_chn_tb.sv b/tb/campbellite_chn_tb.sv
    localparam logic [31:0] TREE_RESET = 32'h0009_2492;
    localparam logic [31:0] ID_UPPER = 32'h0043_4801;
  
-@@ -159,6 +166,14 @@
+@@ -164,6 +171,14 @@
    int switch_plan [8];
    int pause_frame = 0;
    int pause_arm_frame = 0;
@@ -40,7 +40,7 @@ diff -ruN a/tb/campbellite_chn_tb.sv b/tb/campbellite_chn_tb.sv
  
    task automatic read_words(input string file, input int count);
      foreach (raw_words[i])
-@@ -177,7 +192,8 @@
+@@ -182,7 +197,8 @@
    task automatic load_case(input string name);
      string directory;
      bit usable;
@@ -50,7 +50,7 @@ diff -ruN a/tb/campbellite_chn_tb.sv b/tb/campbellite_chn_tb.sv
  
      read_words({directory, "params.hex"}, 32);
      foreach (params[i])
-@@ -193,17 +209,30 @@
+@@ -198,17 +214,30 @@
      end
      pause_frame = params[21];
      pause_arm_frame = params[22];
@@ -81,7 +81,7 @@ diff -ruN a/tb/campbellite_chn_tb.sv b/tb/campbellite_chn_tb.sv
      end
  
      read_words({directory, "coef_model.hex"}, 256);
-@@ -215,6 +244,11 @@
+@@ -220,6 +249,11 @@
      read_words({directory, "input.hex"}, input_count);
      for (int i = 0; i < input_count; i++)
        input_samples[i] = raw_words[i][31:0];
@@ -93,7 +93,7 @@ diff -ruN a/tb/campbellite_chn_tb.sv b/tb/campbellite_chn_tb.sv
  
      foreach (raw_expect[i])
        raw_expect[i] = {1'b1, 36'h0};
-@@ -230,6 +264,9 @@
+@@ -235,6 +269,9 @@
        check_fail($sformatf("expect.hex of %s holds more than %0d words", name, output_count));
      $display("case %s: %0d input samples, %0d channel samples, %0d switches, TREE %08x, plan %0d",
               name, input_count, output_count, switch_count, case_tree, case_plan);
@@ -103,7 +103,7 @@ diff -ruN a/tb/campbellite_chn_tb.sv b/tb/campbellite_chn_tb.sv
    endtask
  
    // register port host and handshake monitor
-@@ -379,8 +416,64 @@
+@@ -384,8 +421,64 @@
        check_fail($sformatf("%s reads 0x%08x, expected 0x%08x", name, value, want));
    endtask
  
@@ -169,7 +169,7 @@ diff -ruN a/tb/campbellite_chn_tb.sv b/tb/campbellite_chn_tb.sv
    endtask
  
    task automatic clear_error();
-@@ -520,6 +613,10 @@
+@@ -525,6 +618,10 @@
      #0.5;
      carry_index = out_index;
      carry_count = out_limit - out_index;
@@ -180,7 +180,7 @@ diff -ruN a/tb/campbellite_chn_tb.sv b/tb/campbellite_chn_tb.sv
      in_index = 0;
      in_limit = inputs;
      out_index = 0;
-@@ -674,11 +771,13 @@
+@@ -679,11 +776,13 @@
    task automatic wait_switch(input int frame, input int plan);
      logic [31:0] status;
      longint deadline;
@@ -196,7 +196,7 @@ diff -ruN a/tb/campbellite_chn_tb.sv b/tb/campbellite_chn_tb.sv
        if (!(status & STATUS_PENDING))
          break;
        if (clk_cycle > deadline) begin
-@@ -717,6 +816,7 @@
+@@ -722,6 +821,7 @@
      in_enable = 1'b0;
      out_limit = out_index;
      carry_count = 0;
@@ -204,7 +204,7 @@ diff -ruN a/tb/campbellite_chn_tb.sv b/tb/campbellite_chn_tb.sv
    endtask
  
    // low for at least low_cycles full cycles
-@@ -1173,6 +1273,7 @@
+@@ -1178,6 +1278,7 @@
      logic [31:0] ignored;
      logic [31:0] last_value;
      bit acked;
@@ -212,7 +212,7 @@ diff -ruN a/tb/campbellite_chn_tb.sv b/tb/campbellite_chn_tb.sv
  
      load_case("smoke");
      set_watchdog(80, 1);
-@@ -1290,9 +1391,10 @@
+@@ -1295,9 +1396,10 @@
      if (!acked)
        check_fail("no reg_ack for a START held through cfg_rst_n");
      host_lower();
@@ -225,7 +225,7 @@ diff -ruN a/tb/campbellite_chn_tb.sv b/tb/campbellite_chn_tb.sv
      clear_error();
      set_input_limit(input_count);
      finish_stream(0);
-@@ -1626,6 +1728,415 @@
+@@ -1771,6 +1873,415 @@
      finish_stream(0);
    endtask
  
@@ -641,7 +641,7 @@ diff -ruN a/tb/campbellite_chn_tb.sv b/tb/campbellite_chn_tb.sv
    initial begin
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
-@@ -1638,6 +2149,11 @@
+@@ -1783,6 +2294,11 @@
        "lmix_a": run_case("lmix_a", 1'b0);
        "lmix_b": run_case("lmix_b", 1'b0);
        "lmix_c": run_case("lmix_c", 1'b0);
@@ -653,7 +653,7 @@ diff -ruN a/tb/campbellite_chn_tb.sv b/tb/campbellite_chn_tb.sv
        "saturate": begin
          run_case("saturate", 1'b0);
          run_case("roundup", 1'b0);
-@@ -1649,6 +2165,11 @@
+@@ -1794,6 +2310,11 @@
        "collisions": test_collisions();
        "stop_start": test_stop_start();
        "past_switch": test_past_switch();
