@@ -50,6 +50,17 @@ set macro_places {
 }
 set macro_halo 10
 
+# anchored registers
+# The output stream's control registers are held beside the m_axis pins,
+# in the band between the masking columns and bank 2, while the global
+# placer runs. m_axis_tready must reach the output register, the read
+# pointer and out_free in the 3.7 ns that its input delay leaves, and the
+# placer alone took out_free to the frame scheduler's side of the die,
+# 1,300 um from the pin. Each entry is the register patterns and a box in um.
+set anchored_registers {
+    {u_stream_out.m_axis_* u_stream_out.out_free* u_stream_out.read_ptr*} {12 822 110 958}
+}
+
 # Rows shorter than this beside macros are dropped, which also closes the
 # 23 um gaps between neighbouring banks.
 set row_min_width 20

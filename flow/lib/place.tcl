@@ -46,10 +46,49 @@ foreach inst [block_macros] {
     }
 }
 
+# anchored registers
+# Matching registers are spread over their box in name order and held
+# there, as fixed cells, only while the global placer runs. The logic
+# between them and their ports is then placed around them, and
+# legalisation and repair treat them as any other cell.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set anchored {}
+foreach {patterns box} $anchored_registers {
+    set members {}
+    foreach inst [$block getInsts] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                lappend members $inst
+                break
+            }
+        }
+    }
+    if {![llength $members]} {
+        error "anchored registers: no cell matches $patterns"
+    }
+    lassign $box left bottom right top
+    set columns [expr {int(ceil(sqrt([llength $members] * ($right - $left) / double($top - $bottom))))}]
+    set rows [expr {int(ceil([llength $members] / double($columns)))}]
+    set index 0
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $members] {
+        set x [expr {$left + ($index % $columns) * ($right - $left) / double($columns)}]
+        set y [expr {$bottom + ($index / $columns) * ($top - $bottom) / double($rows)}]
+        $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $inst setPlacementStatus FIRM
+        lappend anchored $inst
+        incr index
+    }
+    puts "anchored registers [join $patterns]: [llength $members] in $columns columns"
+}
+
 # global placement
 # The chains are stitched after it, so the timing-driven placer sees only
 # functional paths and does not pull the flops along scan order.
 global_placement -density $place_density -pad_left $place_padding -pad_right $place_padding -timing_driven
+
+foreach inst $anchored {
+    $inst setPlacementStatus PLACED
+}
 
 foreach entry $stand_ins {
     lassign $entry stand_in pin iterm net
@@ -103,7 +142,6 @@ proc pin_point {iterm} {
     }
     return [[$iterm getInst] getLocation]
 }
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set crossing_master [[ord::get_db] findMaster sg13g2_buf_8]
 set crossing_gap [expr {round(($macro_halo + 2) * $dbu)}]
 set crossings 0
