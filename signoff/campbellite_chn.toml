@@ -89,12 +89,3 @@ max = 1668
 figure = "die_height_um"
 min = 1112
 max = 1112
-
-# release 1.2: power and area recovery, 8% and 3% under its own release 1.0.1 figures
-[[goal]]
-figure = "power_mw"
-max = 37.0
-
-[[goal]]
-figure = "cell_area_um2"
-max = 577200

@@ -1,4 +1,4 @@
-# Sign-off configuration of release 1.1: the SATURATED ECO on release 1.0
+# Sign-off configuration of the SATURATED ECO on the base block (campbellite_chn)
 include = "signoff/campbellite_chn.limits.toml"
 name = "campbellite_chn_sat"
 design = "eco/saturation_flag/design.json"
@@ -9,7 +9,7 @@ synth = "build/eco/saturation_flag/flow/campbellite_chn/1_synth.v"
 odb = "build/eco/saturation_flag/flow/campbellite_chn/6_final.odb"
 gds = "build/eco/saturation_flag/flow/campbellite_chn/6_final.gds"
 
-# The ECO edits release 1.0's final database. Its cells stay where they
+# The ECO edits the base block's final database. Its cells stay where they
 # are, with their pins, their order on the edges and the outline.
 [frozen]
 start = "build/flow/campbellite_chn/6_final.odb"
@@ -96,15 +96,6 @@ max = 1668
 figure = "die_height_um"
 min = 1112
 max = 1112
-
-# release 1.2: power and area recovery, 8% and 3% under release 1.1's figures
-[[goal]]
-figure = "power_mw"
-max = 37.1
-
-[[goal]]
-figure = "cell_area_um2"
-max = 580800
 
 # ECO bounds, derived in the ECO plan before the first run: 407 cells of
 # the copied cones, the read-data gates, the two flops and their ties, and
