@@ -51,14 +51,16 @@ set macro_places {
 set macro_halo 10
 
 # anchored registers
-# The output stream's control registers are held beside the m_axis pins,
-# in the band between the masking columns and bank 2, while the global
-# placer runs. m_axis_tready must reach the output register, the read
-# pointer and out_free in the 3.7 ns that its input delay leaves, and the
-# placer alone took out_free to the frame scheduler's side of the die,
-# 1,300 um from the pin. Each entry is the register patterns and a box in um.
+# The output register and out_free are held beside the m_axis pins, in the
+# band between the masking columns and bank 2, while the global placer
+# runs. m_axis_tready must reach them in the 3.7 ns that its input delay
+# leaves, and the placer alone took out_free to the frame scheduler's side
+# of the die, 1,300 um from the pin. The read pointer stays free: it
+# selects among the output FIFO's words, which spread over 600 um, and held
+# at the pins it drove 0.5 pF of select wire. Each entry is the register
+# patterns and a box in um.
 set anchored_registers {
-    {u_stream_out.m_axis_* u_stream_out.out_free* u_stream_out.read_ptr*} {12 822 110 958}
+    {u_stream_out.m_axis_* u_stream_out.out_free*} {12 822 110 958}
 }
 
 # Rows shorter than this beside macros are dropped, which also closes the
