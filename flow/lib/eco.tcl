@@ -42,6 +42,27 @@ if {![info exists ::env(ECO_ROUND)]} {
         }
         if {($clean && [dict get $figures spread] <= $spread_goal) || $round == $max_rounds} break
     }
+    # A repair round follows when no round ended clean: repair and routing
+    # again only, from the last round, with no clock balance, so the clock
+    # wires that the last round measured stay as they are. Run r5 ended its
+    # third round 0.017 ns short of hold at slow, on a scan pair into a
+    # gated tree that the balance had left late.
+    if {$kept eq ""} {
+        incr round
+        set ::env(ECO_ROUND) $round
+        set ::env(ECO_REPAIR_ONLY) 1
+        exec openroad -no_init -no_splash -exit -threads $::env(THREADS) -log $results/logs/5_3_eco_round$round.log \
+            $::env(FLOW_LIB)/eco.tcl >@ stdout 2>@ stderr
+        set channel [open $stage_reports/eco_round$round.txt]
+        set figures [dict create {*}[read $channel]]
+        close $channel
+        dict set rounds $round $figures
+        dict with figures {
+            puts $summary [format "%-7s %10.3f %10.3f %10d %10d %10d %10.3f %10d" "${round}r" $setup $hold $slew $cap $fanout $spread $rerouted]
+            set clean [expr {$slew + $cap + $fanout == 0 && $setup >= 0 && $hold >= 0 && $violations == 0 && $antennas == 0}]
+        }
+        puts $summary "repair round: [expr {$clean ? {clean} : {not clean}}]"
+    }
     if {$kept eq ""} {
         set kept $round
     }
@@ -418,12 +439,16 @@ proc eco_round {stage_reports} {
         puts "hold cells removed: [remove_spare_hold_cells]"
     }
     puts "SRAM inputs buffered: [buffer_sram_inputs]"
-    puts "clock buffers without load removed: [remove_unloaded_clock_buffers]"
-    lassign [balance_clock_gates clk eco_balance 0.1 sg13g2_buf_2 0.13 300 8] gates_moved gates_chained gate_trees
-    puts "clock gates moved: $gates_moved, chain buffers: $gates_chained"
-    lassign [balance_clock_subtrees clk eco_balance 0.1 sg13g2_buf_2 0.13 300 8 $gate_trees] moved chained
-    puts "clock subtrees moved: $moved, chain buffers: $chained, buffers left without load removed: [remove_unloaded_clock_buffers]"
-    puts "chain buffers ahead of lone early registers: [balance_lone_registers clk 0.1 sg13g2_buf_2 0.13 $gate_trees]"
+    if {[info exists ::env(ECO_REPAIR_ONLY)]} {
+        puts "repair round: the clock tree is left as it is"
+    } else {
+        puts "clock buffers without load removed: [remove_unloaded_clock_buffers]"
+        lassign [balance_clock_gates clk eco_balance 0.1 sg13g2_buf_2 0.13 300 8] gates_moved gates_chained gate_trees
+        puts "clock gates moved: $gates_moved, chain buffers: $gates_chained"
+        lassign [balance_clock_subtrees clk eco_balance 0.1 sg13g2_buf_2 0.13 300 8 $gate_trees] moved chained
+        puts "clock subtrees moved: $moved, chain buffers: $chained, buffers left without load removed: [remove_unloaded_clock_buffers]"
+        puts "chain buffers ahead of lone early registers: [balance_lone_registers clk 0.1 sg13g2_buf_2 0.13 $gate_trees]"
+    }
     repair
     detailed_placement
     check_placement -verbose
