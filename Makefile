@@ -6,7 +6,7 @@ THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 
-# A functional ECO (ECO=NAME) builds on release 1.0's database from a
+# A functional ECO (ECO=NAME) builds on the base's final database from a
 # patched copy of the sources under build/eco/NAME (flow/eco.mk).
 ECO ?=
 BASE_BUILD := build/flow

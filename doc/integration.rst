@@ -9,50 +9,49 @@ register port for the host. Its behaviour at the ports and registers is
 specified in the Campbellite-CHN interface, and its construction in the
 Campbellite-CHN plan.
 
-These notes describe release 1.1, which adds STATUS bit 5, SATURATED, to
-release 1.0.1 by an ECO on its placed and routed database. Release 1.0.1
-is release 1.0's design built by a repeatable flow. The ports, the outline
-and the pins are release 1.0's, and the ECO moves no release 1.0.1 cell,
-so a chip that has placed release 1.0 takes release 1.1's views in its
-place. Figures are marked with the run that made them. Rep-5 is ``make
-signoff`` from a clean clone of ``b8e22ac``, the build whose sign-off made
-the record. The release runs final-1 and final-2, clean clones of the
-release commit, wrote the same final databases, DEF and netlists as rep-5
-and signed off both configurations (run record Release 1.0.1: a repeatable
-base). ``make ECO=saturation_flag integration-figures`` prints every figure
-of these notes from the ECO's build folder
-(``build/eco/saturation_flag/flow``) and its sign-off folder
+These notes describe release 1.1.1: the RTL with the STOP mend, laid out
+anew, with STATUS bit 5, SATURATED, added by the same ECO as in release
+1.1. The ports, the outline and the pins are those of release 1.1, so a
+chip that has placed release 1.1 takes release 1.1.1's views in its place.
+Figures are marked with the run that made them. R6 is ``make signoff``
+from a clean clone of ``5ea14e3`` on 8 threads, the build whose sign-off
+made the record, and r7, a second clean clone beside it, wrote the same
+databases (run record Release 1.1.1). ``make ECO=saturation_flag
+integration-figures`` prints every figure of these notes from the ECO's
+build folder (``build/eco/saturation_flag/flow``) and its sign-off folder
 (``build/signoff/campbellite_chn_sat``).
 
-Release 1.0.1
+Release 1.1.1
 -------------
 
-Release 1.0.1 is release 1.0's design built by a repeatable flow, and
-release 1.1 is now built on it (release notes). ``make compare-views`` set
-rep-5's views beside those of attempt E, an earlier build of the same
-design that the views of release 1.0 (route-9) had already been compared
-with (``runs/excerpts/release_1_0_1/compare_views_attempt_e.txt`` and
-``compare_views_rep5.txt``). Against release 1.0, a chip that moves to
-release 1.0.1 can expect the following:
+The RTL mend changes no port or register (release notes, Release 1.1.1),
+but every placed cell may have moved. ``make ECO=saturation_flag
+compare-views`` set r6's views beside those of release 1.1, rebuilt from
+``6d23884`` on 8 threads (run rel11)
+(``runs/excerpts/release_1_1_1/compare_views_r6.txt``). A chip that moves
+from release 1.1 can expect the following:
 
 - The outline, the ``OVERLAP`` polygon, all 178 pins and the obstructions
   are unchanged.
-- The antenna gate area of one pin changed: ``scan_in[0]`` from 0.1092 to
-  0.2132 um2. The three others that attempt E had changed are back at
-  release 1.0's values.
-- The ``clk`` insertion delay (``max_clock_tree_path``, rise) moves from
-  2.258 to 2.322 ns at slow and from 1.029 to 1.023 ns at fast, and the
-  earliest (``min_clock_tree_path``) from 1.805 to 1.966 ns at slow and
-  from 0.762 to 0.831 ns at fast, so the block's arrivals lie closer
-  together.
-- The largest input change against attempt E is ``scan_in[6]``: its hold
-  requirement rises from 0.40 to 1.17 ns at slow and from 0.33 to 0.55 ns
-  at fast (fall), and its setup requirement falls from 0.30 to -0.66 ns at
-  slow (rise). The shift budget of ``scan_in`` (minimum input delay 0 ns)
-  is still met, as sign-off's hold check of the shift mode shows.
-- The largest output change against attempt E is an improvement:
-  ``m_axis_tdata[16]`` clock-to-output at the table's largest load falls
-  from 4.25 to 3.65 ns at slow and from 1.30 to 1.06 ns at fast.
+- The antenna areas of 14 input pins changed. Nine ``s_axis_tdata`` pins
+  now have a diffusion area of 2.0154 um2 on Metal2, and
+  ``s_axis_tdata[18]`` 4.0308 um2, besides their gate area. The gate area
+  of ``s_axis_tvalid`` falls from 0.1807 to 0.1092 um2, and that of
+  ``scan_in[0]``, ``[4]``, ``[5]`` and ``[6]`` from 0.2132 to 0.1092 um2.
+- The ``clk`` pin's capacitance falls from 0.162 to 0.019 pF at slow: the
+  pin now drives one buffer beside it.
+- The SRAM clock pins lead the registers by design (plan, section Clock
+  trees), so the earliest ``clk`` arrival (``min_clock_tree_path``, fall)
+  moves from 2.000 to 1.214 ns at slow and from 0.856 to 0.528 ns at fast.
+  The latest (``max_clock_tree_path``, fall) moves from 2.309 to 2.242 ns
+  at slow.
+- The largest input change is ``s_axis_tdata[2]``: its hold requirement at
+  slow falls from 1.18 to -0.22 ns and its setup requirement rises from
+  -0.79 to 0.74 ns (fall). Sign-off of r6 still times every input within
+  the budgets below.
+- The largest output change is an improvement: ``m_axis_tdata[10]``
+  clock-to-output at the table's largest load falls from 4.28 to 3.57 ns at
+  slow and from 1.61 to 1.30 ns at fast (``m_axis_tdata[14]``).
 
 Outline and placement
 ---------------------
@@ -97,7 +96,7 @@ On the outer edges the block's rows stop 10 um inside the outline, so the
 chip's cells may be placed up to the outline. Along the two notch edges the
 rows stop just short of the edge, one site from the west edge and 3.02 um
 below the south edge, so no well of the block reaches into the notch:
-nothing in the notch (rep-5). The down-converter's own wells must keep the
+nothing in the notch (r6). The down-converter's own wells must keep the
 kit's NWell spacing between different nets (NW.b1, 1.8 um) from the
 block's, so its cells stay at least 1.8 um away from the notch edges. The
 chip's wires may run up to every edge on any layer outside the L.
@@ -123,30 +122,30 @@ that the chip can check the antenna ratio of the wire it adds.
      - Metal2
      - ``s_axis_tdata[31:0]``, ``s_axis_tvalid``, ``s_axis_tready``
        (34 pins)
-     - 34 pins on Metal2 from 1011.84 to 1210.08 um (rep-5)
+     - 34 pins on Metal2 from 1011.84 to 1210.08 um (r6)
    * - West
      - Metal3
      - ``m_axis_tdata[31:0]``, ``m_axis_tdest[2:0]``, ``m_axis_tvalid``,
        ``m_axis_tready`` (37 pins)
-     - 37 pins on Metal3 from 840.00 to 947.94 um (rep-5)
+     - 37 pins on Metal3 from 840.00 to 947.94 um (r6)
    * - South
      - Metal2
      - ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
        (18 pins)
-     - 18 pins on Metal2 from 1150.08 to 1184.16 um (rep-5)
+     - 18 pins on Metal2 from 1150.08 to 1184.16 um (r6)
    * - South
      - Metal2
      - ``clk``, ``rst_n``
-     - 2 pins on Metal2 from 1210.08 to 1218.24 um (rep-5)
+     - 2 pins on Metal2 from 1210.08 to 1218.24 um (r6)
    * - South
      - Metal2
      - ``cfg_clk``, ``cfg_rst_n``
-     - 2 pins on Metal2 from 1225.92 to 1234.08 um (rep-5)
+     - 2 pins on Metal2 from 1225.92 to 1234.08 um (r6)
    * - South
      - Metal2
      - ``reg_req``, ``reg_we``, ``reg_addr[15:0]``, ``reg_wdata[31:0]``,
        ``reg_ack``, ``reg_rdata[31:0]`` (83 pins)
-     - 83 pins on Metal2 from 1245.12 to 1490.88 um (rep-5)
+     - 83 pins on Metal2 from 1245.12 to 1490.88 um (r6)
    * - Whole L
      - TopMetal1
      - ``VDD``, ``VSS``
@@ -157,7 +156,7 @@ Power
 
 ``VDD`` and ``VSS`` are vertical TopMetal1 straps, 2.2 um wide at a pitch
 of 75.6 um per rail, which are both the block's grid and its supply pins.
-The block has 22 straps of each rail (rep-5). Their number follows from the
+The block has 22 straps of each rail (r6). Their number follows from the
 outline and the pitch alone. The chip's grid on TopMetal2 runs across them and
 connects with TopVia2. Inside the block the cell rails on Metal1 connect
 straight up to the straps, and each SRAM has its own Metal5 straps.
@@ -176,13 +175,13 @@ power of the sustained workload, and the chip's grid may use the rest of the
      - ``VDD``
      - ``VSS``
    * - Block's own drop
-     - 1.28 mV (0.11%) at 1.2 V, 34.7 mV left to the chip's grid of 36 mV (rep-5)
-     - 1.29 mV (0.11%) at 1.2 V, 34.7 mV left to the chip's grid of 36 mV (rep-5)
+     - 1.75 mV (0.15%) at 1.2 V, 34.2 mV left to the chip's grid of 36 mV (r6)
+     - 1.37 mV (0.11%) at 1.2 V, 34.6 mV left to the chip's grid of 36 mV (r6)
    * - Left to the chip's grid
      - 36 mV less the block's drop, printed with it
      - 36 mV less the block's drop, printed with it
 
-Power on the sustained workload at the typical corner is 40.3 mW (rep-5) per copy and 161.4 mW (rep-5) for the four copies. The chip's grid must carry four times one
+Power on the sustained workload at the typical corner is 36.7 mW (r6) per copy and 146.6 mW (r6) for the four copies. The chip's grid must carry four times one
 copy's current, and the copies share its drop where their feeds overlap.
 
 Clocks and resets
@@ -223,23 +222,26 @@ on the extracted parasitics of each corner.
      - Typical
      - Fast
    * - ``clk``
-     - mean 2.647 ns, 2.467 to 2.822 ns over 4077 sinks, spread 0.355 ns (rep-5)
-     - mean 1.627 ns, 1.508 to 1.768 ns over 4077 sinks, spread 0.260 ns (rep-5)
-     - mean 1.056 ns, 0.975 to 1.167 ns over 4077 sinks, spread 0.192 ns (rep-5)
+     - mean 2.132 ns, 1.290 to 2.420 ns over 4077 sinks, spread 1.130 ns (r6)
+     - mean 1.344 ns, 0.820 to 1.512 ns over 4077 sinks, spread 0.693 ns (r6)
+     - mean 0.895 ns, 0.548 to 1.035 ns over 4077 sinks, spread 0.487 ns (r6)
    * - ``cfg_clk``
-     - mean 0.568 ns, 0.562 to 0.575 ns over 90 sinks, spread 0.012 ns (rep-5)
-     - mean 0.349 ns, 0.345 to 0.354 ns over 90 sinks, spread 0.009 ns (rep-5)
-     - mean 0.224 ns, 0.220 to 0.228 ns over 90 sinks, spread 0.008 ns (rep-5)
+     - mean 0.533 ns, 0.528 to 0.539 ns over 90 sinks, spread 0.011 ns (r6)
+     - mean 0.329 ns, 0.325 to 0.334 ns over 90 sinks, spread 0.009 ns (r6)
+     - mean 0.213 ns, 0.210 to 0.217 ns over 90 sinks, spread 0.007 ns (r6)
 
 The Liberty views give the insertion delay as ``min_clock_tree_path``
 and ``max_clock_tree_path`` arcs on ``clk`` and ``cfg_clk``, nominal (keys
-``view.CORNER.insertion.CLOCK``). At slow they read 1.970 to 2.325 ns on
-``clk`` (rep-5), 0.497 ns under the table above, mainly because the views
-are written without the driving cell that the SDC puts on the clock ports.
-The chip's own driver takes its place. The chip's clock tree should
-balance the block to its mean arrival, because the port budgets below count
-from it. The spread of ``clk`` is within our own bar of 0.5 ns at every
-corner in rep-5 (0.355 ns at slow).
+``view.CORNER.insertion.CLOCK``). At slow they read 1.203 to 2.333 ns on
+``clk`` (r6), 0.087 ns under the table above, because the views are
+written without the driving cell that the SDC puts on the clock ports. The
+chip's own driver takes its place. The chip's clock tree should balance the
+block to its mean arrival, because the port budgets below count from it.
+The SRAM clock pins lead the registers by design (plan, section Clock
+trees), so the spread over all sinks is wide. Over the ``clk`` registers
+alone it is 0.559 ns at slow, 0.344 ns at typical and 0.264 ns at fast
+(r6), over our own bar of 0.5 ns at slow (``signoff/pending``). Sign-off
+times setup and hold with these arrivals.
 
 ``rst_n`` must stay low for at least four ``clk`` cycles with ``clk``
 running, and ``cfg_rst_n`` for at least four ``cfg_clk`` cycles with
@@ -283,8 +285,8 @@ The chip must read the views as follows:
 
 ``make check-views`` times the final netlist flat in OpenSTA with each
 corner's SPEF and holds every setup, hold and clock-to-output of the views
-to it within 20 ps. In rep-5 the worst difference was 3.9 ps at slow,
-3.7 ps at typical and 3.7 ps at fast, over 680 figures at each corner.
+to it within 20 ps. In r6 the worst difference was 1.9 ps at slow,
+1.7 ps at typical and 1.6 ps at fast, over 680 figures at each corner.
 
 The block was closed against the port budgets below. A budget is the part
 of the period that the chip may use outside the block, counted from the
@@ -344,9 +346,9 @@ at the block's ``clk`` pin, together with the block's registers, has 2.8 ns
 from its clock edge to the pins, clock-to-output and wire included. The
 worst setup, hold and clock-to-output of each interface in the views are
 printed under the keys ``view.CORNER.INTERFACE.CHECK``, for the stream input
-at slow -0.652 ns at s_axis_tvalid to clk (rep-5) and
-1.529 ns at s_axis_tvalid to clk (rep-5), both against
-the ``clk`` edge at the pin.
+at slow a setup of 0.739 ns at s_axis_tdata[2] to clk (r6) and a hold of
+0.539 ns at s_axis_tdata[30] to clk (r6), both against the ``clk`` edge at
+the pin.
 
 The SDC that the block was signed off with is written to the views for
 both modes (``make sdc``). The Liberty views do not model the shift mode,
@@ -400,12 +402,13 @@ tied off inside the block, so the chip cannot run a memory test on them.
 =====  ===========  ======
 Chain  Clock        Flops
 =====  ===========  ======
-0-1    ``clk``      582
-2-6    ``clk``      581
+0      ``clk``      581
+1-2    ``clk``      582
+3-6    ``clk``      581
 7      ``cfg_clk``  90
 =====  ===========  ======
 
-The lengths come from ``make scan-sim`` on rep-5, which shifted a walking
+The lengths come from ``make scan-sim`` on r6, which shifted a walking
 one and a PRBS-15 pattern through every chain at 40 ns.
 
 .. list-table::
@@ -434,9 +437,9 @@ must clock both pins during a shift.
 Views
 -----
 
-``make views`` builds every view from the final routed database into
-``build/flow/campbellite_chn/views/``, and ``make ECO=saturation_flag
-views`` builds release 1.1's into
+``make views`` builds every view of the base from its final routed
+database into ``build/flow/campbellite_chn/views/``, and ``make
+ECO=saturation_flag views`` builds those of the release, with the ECO, into
 ``build/eco/saturation_flag/flow/campbellite_chn/views/``. None is
 committed.
 
@@ -471,6 +474,6 @@ committed.
 
 ``make check-views`` checks the LEF and GDS against the settings of the
 block and the Liberty views against each other and against the flat block.
-In rep-5 every check passed. The rows stop one site short of the
+In r6 every check passed. The rows stop one site short of the
 notch's west edge, so no well reaches into it, and the boundary layer 189/4
 is drawn as the L.

@@ -537,8 +537,11 @@ The Liberty views give each input's hold requirement from the ``clk`` pin,
 so the whole insertion delay is in it, while sign-off times the same input
 from the mean arrival. In release 1.1 every ``clk`` input of the slow view
 needed 1.0 to 1.6 ns of hold (``m_axis_tready`` the most). The chip's own
-hold fixing would see those figures, so the block keeps every input's
-requirement at or under 0.5 ns in the slow and fast views. While hold is
+hold fixing would see those figures, so the block aims to keep every
+input's requirement at or under 0.5 ns in the slow and fast views. Release
+1.1.1 reaches 0.672 ns at slow on ``m_axis_tready`` (r6), whose path also
+carries the block's worst setup path, so that aim is listed in
+``signoff/pending``. While hold is
 repaired, the ``clk`` inputs are also timed from a virtual clock at the pin
 with a minimum input delay of 0.65 ns (``flow/lib/repair.tcl``). On
 final-1's ``m_axis_tready`` path the view's figure lay 0.16 ns (fast) and
@@ -598,6 +601,11 @@ its pins facing south, and ``u_coef1`` is a column on the east edge with its
 pins facing west. Their registers sit at the pins, next to the register
 port and the control. The input FIFO lies along the notch edge next to the
 stream-in pins, and the south pins lie between ``u_bank1`` and ``u_coef1``.
+``m_axis_tready`` must reach the output register and the output FIFO's
+free count within the 3.49 ns that its budget leaves inside, so both are
+held beside the stream-out pins while the global placer runs
+(``anchored_registers`` in ``flow/campbellite_chn/setup.tcl``). The free
+count's reader, the frame scheduler, then takes a full cycle to reach it.
 
 ========================  =====================  =====================
 Macro                     Orientation            Lower-left (um)

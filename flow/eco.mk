@@ -1,6 +1,6 @@
-# Functional ECO on release 1.0's final database. The sources are copied
+# Functional ECO on the base's final database. The sources are copied
 # under build/eco/NAME with the patches of eco/NAME applied, the patched RTL
-# is synthesised as release 1.0 was, and eco/NAME/eco.tcl edits the base's
+# is synthesised as the base is, and eco/NAME/eco.tcl edits the base's
 # final database into this build's 6_final.
 
 ECO_DIR := eco/$(ECO)

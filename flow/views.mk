@@ -269,7 +269,7 @@ utilization: $(FINAL) $(FLOORPLAN_ODB)
 	$(CHECK_FLOORPLAN) $(FINAL) | tee $(REPORTS)/check_floorplan_final.txt; exit $${PIPESTATUS[0]}
 
 # whole sign-off
-# Release 1.0 and then the ECO of release 1.1 (ECO=saturation_flag), each
+# The base and then the SATURATED ECO (ECO=saturation_flag), each
 # with its own configuration and our own scripts.
 ECO_FINAL := build/eco/saturation_flag/flow/$(DESIGN)/6_final.odb
 # Every item runs even when an earlier one fails, and the views are built as

@@ -5,8 +5,12 @@ Release 1.2 re-implements release 1.1 with the same RTL, constraints, pins,
 macros and grid, to take out what the flow wasted. Attempts H1 to H5 ran as
 ``make signoff`` on 8 threads from final-1's floorplan or placement, and H6
 to H12 on a new machine from a clean clone's placement. None met every
-target, so release 1.1 at ``6d23884`` stays the current release, the flow
-on ``main`` stays H5's, and the release runs of release 1.2 have not run.
+target, so the flow on ``main`` stayed H5's and the release runs of
+release 1.2 have not run. Release 1.2 is deferred behind release 1.1.1,
+the STOP mend, which H5's flow lays out (run record Release 1.1.1). The
+sign-off configurations no longer carry release 1.2's power and area goals
+(37.0 and 37.1 mW, 577,200 and 580,800 um2), and our own scripts still hold
+the hold cells to 640 and input hold to 0.5 ns.
 
 Where the power went
 --------------------
@@ -273,7 +277,7 @@ What failed or went unchecked
 * The SRAM lead is measured against the mean of all registers, not each
   macro's own pin registers (row C2). Nothing holds the lead after the tree
   stage (row D2).
-* The flows of H6 to H12 are on the project repository's branches
-  ``attempt-h6``, ``attempt-h7``, ``attempt-h7a``, ``attempt-h8``,
-  ``attempt-h9``, ``attempt-h10``, ``attempt-h11`` and ``attempt-h12``,
-  not on ``main``.
+* The flows of H6 to H12 were kept on branches (``attempt-h6`` to
+  ``attempt-h12``) that were never merged and are no longer in the
+  repository, so their commits named here cannot be checked out. This
+  record is what remains of them.

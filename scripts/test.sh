@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # The project's test command: model, job list, bench, coverage and mutants of
-# release 1.0 and of release 1.1's patched copy, the flow
+# the base and of the SATURATED ECO's patched copy, the flow
 # through placement with its floorplan check, the early sign-off, and the
 # scan shift and four-state simulations.
 set -uo pipefail
@@ -37,7 +37,7 @@ step job-list-bad fails python3 scripts/check_job_list.py tests/cases/job_list_b
 # bench, coverage and mutants on the RTL
 step function signoff run signoff/campbellite_chn.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out build/signoff/test-function
 
-# release 1.1: bench, coverage and mutants on the patched copy
+# the SATURATED ECO: bench, coverage and mutants on the patched copy
 step eco-source make ECO=saturation_flag source
 step function-sat signoff run signoff/campbellite_chn_sat.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out build/signoff/test-function-sat
 

@@ -1,4 +1,4 @@
-# Release 1.1 ECO on the release 1.0 database: STATUS bit 5, SATURATED
+# SATURATED ECO (since release 1.1) on the base's final database: STATUS bit 5, SATURATED
 source $::env(FLOW_LIB)/common.tcl
 source $::env(FLOW_LIB)/eco_patch.tcl
 source $::env(FLOW_LIB)/extract.tcl
@@ -15,7 +15,7 @@ file mkdir $stage_reports
 set block [ord::get_db_block]
 set patch $::env(PATCH)
 
-# release 1.0 cells
+# the base's cells
 set base [dict create]
 foreach inst [$block getInsts] {
     dict set base [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getOrient]]

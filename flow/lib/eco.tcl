@@ -16,6 +16,26 @@ file mkdir $stage_reports
 # script's at slow. A round's balance and hold repair judge new wires by
 # estimate, so a later round can end worse than an earlier one: the round
 # kept is the one with no violation and the least spread, or the last.
+
+# One round in a session of its own: its line of the summary, and its
+# figures with whether it ended clean.
+proc run_round {round label summary} {
+    global results stage_reports
+    set ::env(ECO_ROUND) $round
+    exec openroad -no_init -no_splash -exit -threads $::env(THREADS) -log $results/logs/5_3_eco_round$round.log \
+        $::env(FLOW_LIB)/eco.tcl >@ stdout 2>@ stderr
+    set channel [open $stage_reports/eco_round$round.txt]
+    set figures [dict create {*}[read $channel]]
+    close $channel
+    dict with figures {
+        puts $summary [format "%-7s %10.3f %10.3f %10d %10d %10d %10.3f %10d" $label $setup $hold $slew $cap $fanout $spread $rerouted]
+        flush $summary
+        set clean [expr {$slew + $cap + $fanout == 0 && $setup >= 0 && $hold >= 0 && $violations == 0 && $antennas == 0}]
+    }
+    dict set figures clean $clean
+    return $figures
+}
+
 if {![info exists ::env(ECO_ROUND)]} {
     set summary [open $stage_reports/eco_summary.txt w]
     puts $summary [format "%-7s %10s %10s %10s %10s %10s %10s %10s" round setup_wns hold_wns slew cap fanout spread_ns rerouted]
@@ -24,18 +44,9 @@ if {![info exists ::env(ECO_ROUND)]} {
     set kept ""
     set kept_spread inf
     for {set round 1} {1} {incr round} {
-        set ::env(ECO_ROUND) $round
-        exec openroad -no_init -no_splash -exit -threads $::env(THREADS) -log $results/logs/5_3_eco_round$round.log \
-            $::env(FLOW_LIB)/eco.tcl >@ stdout 2>@ stderr
-        set channel [open $stage_reports/eco_round$round.txt]
-        set figures [dict create {*}[read $channel]]
-        close $channel
+        set figures [run_round $round $round $summary]
         dict set rounds $round $figures
-        dict with figures {
-            puts $summary [format "%-7d %10.3f %10.3f %10d %10d %10d %10.3f %10d" $round $setup $hold $slew $cap $fanout $spread $rerouted]
-            flush $summary
-            set clean [expr {$slew + $cap + $fanout == 0 && $setup >= 0 && $hold >= 0 && $violations == 0 && $antennas == 0}]
-        }
+        set clean [dict get $figures clean]
         if {$clean && [dict get $figures spread] < $kept_spread} {
             set kept $round
             set kept_spread [dict get $figures spread]
@@ -49,19 +60,10 @@ if {![info exists ::env(ECO_ROUND)]} {
     # gated tree that the balance had left late.
     if {$kept eq ""} {
         incr round
-        set ::env(ECO_ROUND) $round
         set ::env(ECO_REPAIR_ONLY) 1
-        exec openroad -no_init -no_splash -exit -threads $::env(THREADS) -log $results/logs/5_3_eco_round$round.log \
-            $::env(FLOW_LIB)/eco.tcl >@ stdout 2>@ stderr
-        set channel [open $stage_reports/eco_round$round.txt]
-        set figures [dict create {*}[read $channel]]
-        close $channel
+        set figures [run_round $round ${round}r $summary]
         dict set rounds $round $figures
-        dict with figures {
-            puts $summary [format "%-7s %10.3f %10.3f %10d %10d %10d %10.3f %10d" "${round}r" $setup $hold $slew $cap $fanout $spread $rerouted]
-            set clean [expr {$slew + $cap + $fanout == 0 && $setup >= 0 && $hold >= 0 && $violations == 0 && $antennas == 0}]
-        }
-        puts $summary "repair round: [expr {$clean ? {clean} : {not clean}}]"
+        puts $summary "repair round: [expr {[dict get $figures clean] ? {clean} : {not clean}}]"
     }
     if {$kept eq ""} {
         set kept $round
