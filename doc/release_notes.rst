@@ -5,6 +5,47 @@ Campbellite-CHN is hardened once as a flat macro and placed four times by the
 chip. Each release below gives the commit and the run that its figures come
 from. The runs themselves are recorded in ``runs/``.
 
+Release 1.1.1
+-------------
+
+Release 1.1.1 mends the end of a run. A fourth sample of frame 0 that is
+transferred in the cycle of a STOP write or the next is now processed, and
+the frame's eight channel samples leave with DRAINING high, as the
+interface specification states in section Starting and stopping. In
+release 1.1 that frame was lost. The bench's ``stop_start`` run sweeps STOP
+against that sample and against the end of the clear (run record Release
+1.1.1).
+
+The mended RTL is laid out anew, with the output register and the output
+FIFO's free count held beside the stream-out pins during global placement,
+and the SATURATED ECO is applied to the new base by the same script as in
+release 1.1. The outline, pins, macros, power grid,
+constraints and limits are release 1.1's, and so are the ports and
+registers, but every placed cell may have moved, so the chip takes all of
+release 1.1.1's views (integration notes, section Release 1.1.1).
+
+Release 1.1.1 is built by commit ``5ea14e3`` and signed off at the commit
+that records it (runs r6 and r7, two clean clones side by side, which wrote
+the same databases, DEF and netlists): setup +0.222 ns at slow and hold
++0.060 ns at fast on the base, +0.223 and +0.059 ns with the ECO. The flow
+is attempt H5's (run record Release 1.2), so the block is smaller and uses
+less power than release 1.1: 33,446 placed cells against 38,554, and
+36.7 mW on the workload against 40.3 mW. The ``clk`` register spread is
+0.559 ns at slow, over our own bar of 0.5 ns, and the views' largest input
+hold is 0.672 ns at slow on ``m_axis_tready`` (``signoff/pending``).
+
+The ECO against its new base, as sign-off's ``frozen`` check counts it in
+r6:
+
+=====================================  ===============  ===============
+Frozen figure                          Bound            Release 1.1.1
+=====================================  ===============  ===============
+Cells added                            at most 510      480
+Cells moved, removed or resized        none             none
+Nets routed again                      at most 1,500    1,117
+Pins, pin order, outline, placement    unchanged        unchanged
+=====================================  ===============  ===============
+
 Release 1.1
 -----------
 

@@ -38,3 +38,13 @@ attempt-h5-signoff,4cd14e5,signoff,1668x1112,8,33033,545356,52.6,0.165,0.0,0.034
 rep-h5a-signoff,5db7b5b,signoff,1668x1112,8,,545360,,0.165,0.0,0.034,0,0,765,,runs/release_1_2.rst
 attempt-h11-signoff,275f308,signoff,1668x1112,8,,541060,,0.043,,0.062,,0,542,,runs/release_1_2.rst
 attempt-h12-eco,33d4e99,eco,1668x1112,8,,,,0.076,,0.103,,0,,,runs/release_1_2.rst
+r1-eco,758a664,eco,1668x1112,8,,,,-0.609,,,,,,,runs/release_1_1_1.rst
+wx-grt,uncommitted,grt,1668x1112,8,,,,-0.057,-0.057,0.050,,,,,runs/release_1_1_1.rst
+r3-eco,eb854b1,eco,1668x1112,8,,,,-0.219,,0.033,0,0,,,runs/release_1_1_1.rst
+e-old-grt,5db7b5b,grt,1668x1112,8,,,,-0.047,-0.047,0.072,0,,,,runs/release_1_1_1.rst
+e-noanch-grt,758a664,grt,1668x1112,8,,,,-0.572,-2.794,-0.037,0,,,,runs/release_1_1_1.rst
+x1-grt,uncommitted,grt,1668x1112,8,,,,0.185,0.000,0.083,0,,,,runs/release_1_1_1.rst
+x2-grt,uncommitted,grt,1668x1112,8,,,,0.259,0.000,0.047,0,,,,runs/release_1_1_1.rst
+r5-signoff,7df63ef,signoff,1668x1112,8,32812,542379,52.4,0.339,0.000,-0.017,0,0,858,,runs/release_1_1_1.rst
+r6-signoff,5ea14e3,signoff,1668x1112,8,32964,544850,52.6,0.222,0.000,0.060,0,0,1009,,runs/release_1_1_1.rst
+r7-signoff,5ea14e3,signoff,1668x1112,8,32964,544850,52.6,0.222,0.000,0.060,0,0,1009,,runs/release_1_1_1.rst

@@ -7,74 +7,75 @@ eight multiply lanes and eight SRAMs. It is hardened as a flat macro on IHP
 SG13G2 at 133 MHz: an L-shaped block with two clocks, full scan and clock
 gating, placed four times by the chip.
 
-![Routed layout of release 1.1](doc/images/routed.png)
+![Routed layout of release 1.1.1](doc/images/routed.png)
 
-The picture shows the routed block of release 1.1 on its 1668 x 1112 um
-outline. The north-east notch is kept empty for the down-converter. The
-model banks lie on the south edge and on the north edge of the west leg,
-the two masking macros stand as columns on the west edge, and the
-coefficient macros sit under the notch and on the east edge. The TopMetal1
-supply straps run north to south. The 446 cells of the release 1.1 ECO are
-spread through the engine's rows and do not show at this scale.
+The picture shows the routed block of release 1.1.1 on its 1668 x 1112 um
+outline, from run r6. The north-east notch is kept empty for the
+down-converter. The model banks lie on the south edge and on the north edge
+of the west leg, the two masking macros stand as columns on the west edge,
+and the coefficient macros sit under the notch and on the east edge. The
+TopMetal1 supply straps run north to south.
 
 ## Status
 
 | Release | Built by commit | State |
 |---|---|---|
-| 1.1 (1.0.1 with the SATURATED ECO) | `6d23884` | signed off, repeatable build, current |
-| 1.2 (power and area recovery) | not yet | in work; the flow on `main` is attempt H5's, which misses the power, hold-cell and input-hold targets (signoff/pending, run record Release 1.2) |
+| 1.1.1 (the STOP mend, laid out anew, with the SATURATED ECO) | `5321e93` | signed off, repeatable build, current |
+| 1.1 (1.0.1 with the SATURATED ECO) | `6d23884` | signed off, repeatable build; superseded by 1.1.1, whose RTL mends a lost frame after STOP |
+| 1.2 (power and area recovery) | not built | deferred; its attempts are in the run record Release 1.2 |
 
-A clean `make signoff` of `main` builds attempt H5's flow. Rep-h5a, a clean
-clone of `5db7b5b` on 8 threads, repeated H5's figures and ended `SIGNOFF
-OPEN campbellite_chn: 27 passed; open: goals, record`, which
-`signoff/pending` lists. Later attempts (H6 to H12) cut the hold cells to
-542 but have not yet kept the `clk` spread under 0.5 ns, and stay off
-`main`. Release 1.1 is rebuilt from `6d23884`.
+Release 1.1.1 mends a frame lost after STOP (release notes, Release
+1.1.1). Its RTL is laid out anew by `main`'s flow, attempt H5's (run
+record Release 1.2) with the output register and the output FIFO's free
+count held at the stream-out pins during global placement and a repair
+round at the end of the ECO stage, and the SATURATED ECO is applied to the
+new base by its script of release 1.1, which stays in use.
 
-Release 1.0.1 and release 1.1 are signed off at commit `6d23884`.
-Two `make signoff` runs from two clean clones of that commit, final-1 and
-final-2, side by side on 8 threads each, ended `SIGNOFF PASS
-campbellite_chn: 30 passed` and `SIGNOFF PASS campbellite_chn_sat: 31
-passed`, with every check of our own passing, and wrote the same final
-databases, DEF and netlists for both (run record Release 1.0.1: a
-repeatable base). `signoff/pending` is empty.
+Two `make signoff` runs from two clean clones of `5ea14e3`, r6 and r7, side
+by side on 8 threads each, wrote the same databases, DEF and netlists for
+the base and the ECO. `signoff run --record` on r6 made the record, which
+`5321e93` commits. `make signoff` on both builds at `5321e93`, whose ECO
+stages ran again for a reworked round driver and a comment and wrote the
+same databases, ended `SIGNOFF PASS campbellite_chn: 30 passed` and
+`SIGNOFF PASS campbellite_chn_sat: 31 passed` in both runs.
 
-Release 1.0.1 is release 1.0's design built by a flow that gives one
-result from every clean checkout. Release 1.0's placement and tree stages
-called `optimize_mirroring`, which in the installed OpenROAD visits nets
-of equal wirelength in heap-address order. It is left out, and the clock
-spread that this cost was won back in the ECO stage. Release 1.1 adds
-STATUS bit 5, SATURATED, as a functional ECO on release 1.0.1's final
-database (doc/release_notes.rst).
+`signoff/pending` lists what our own scripts find open: the `clk` register
+spread of 0.565 ns at slow against our bar of 0.5 ns, and release 1.2's bars
+for hold cells (640; r6 has 1,009) and input hold in the views (0.5 ns; r6
+has 0.666 ns on `m_axis_tready` at slow, 0.672 ns with the ECO), which stay
+in force while release 1.2 is deferred. Release 1.1 is rebuilt from
+`6d23884`.
 
 Not checked by sign-off, by its own notes: layer density, glitch power and
 the insides of the SRAMs, which are the kit's black boxes.
 
 ## Targets and results
 
-Release 1.0.1 and 1.1 figures are final-1's. Release 1.0's are route-9's.
+Release 1.1.1 figures are r6's, for the base block and, where they differ,
+for the ECO configuration (base / ECO). Release 1.1 figures are final-1's.
 
-| Target | Requirement | Release 1.0.1 | Release 1.1 | Release 1.0 |
-|---|---|---|---|---|
-| Throughput | one input per 256/LANES cycles, one channel sample per 128/LANES | LANES = 8: 32 and 16 cycles | the same | the same |
-| Bit-exact against the model | every channel sample | every bench run, on RTL and the final netlist | the same | the same |
-| Coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 100%, 99.7%; 29 of 30 and 20 of 20 | 100%, 99.7%; 29 of 30 and 20 of 20 | 100%, 99.7%; 29 of 30 and 20 of 20 |
-| Size | about 32,000 cells | 32,446 after synthesis, 38,107 placed | 32,646 and 38,554 | 32,446 and 38,143 |
-| Compute clock | 7.518 ns at slow, 1.08 V, 125 C, 5% OCV | setup +0.135 ns | +0.129 ns | +0.141 ns |
-| Hold | every corner, both modes | +0.082 ns, at fast | +0.082 ns | +0.035 ns |
-| Clock pins | 150 ps of slew at typical; port registers within 500 ps of the mean | 95 ps; 109 ps | 95 ps; 107 ps | 94 ps; 218 ps |
-| Slew, capacitance, fanout | the Liberty limits | met | met | met |
-| Clock spread | our bar: 0.5 ns on `clk`, 0.3 ns on `cfg_clk` | 0.356 ns and 0.012 ns at slow | 0.355 and 0.012 ns | 0.452 and 0.008 ns |
-| Utilisation | 52% at the start, of the area that macros and halos leave free | 51.7%, and 60.9% final | 61.3% final | 51.7% and 60.9% |
-| Outline | L, bounding box 1.5:1, notch 40% x 45% | 1668 x 1112 um, notch 667.2 x 500.4 um | the same | the same |
-| Routing | no overflow at global route, clean detailed route | 0 overflow; 0 router violations | 0 router violations | the same |
-| DRC and LVS | clean | clean | clean | clean |
-| Power and IR drop | drop within 3% on each rail | 40.3 mW on the workload at typical; 1.29 mV | 40.3 mW; 1.29 mV | 40.1 mW; 1.66 mV |
-| Hand-off views | each Liberty view within 20 ps of the flat block | `make check-views` passed | passed | passed |
-| ECO bounds | release 1.1: at most 510 cells added, none moved, at most 1,500 nets routed again | | 446 added, 0 moved, 1,054 routed again | |
+| Target | Requirement | Release 1.1.1 | Release 1.1 |
+|---|---|---|---|
+| Throughput | one input per 256/LANES cycles, one channel sample per 128/LANES | LANES = 8: 32 and 16 cycles | the same |
+| Bit-exact against the model | every channel sample | every bench run, on RTL and the final netlist | the same |
+| Coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 100%, 99.7%; 29 of 30 and 20 of 20 | the same |
+| Size | about 32,000 cells | 32,452 / 32,627 after synthesis, 32,964 / 33,446 placed | 32,646 and 38,554 |
+| Compute clock | 7.518 ns at slow, 1.08 V, 125 C, 5% OCV | setup +0.222 / +0.223 ns | +0.129 ns |
+| Hold | every corner, both modes | +0.060 / +0.059 ns, at fast | +0.082 ns |
+| Clock pins | 150 ps of slew at typical; port registers within 500 ps of the mean | 112 / 109 ps; 181 / 182 ps | 95 ps; 107 ps |
+| Slew, capacitance, fanout | the Liberty limits | met | met |
+| Clock spread | our bar: 0.5 ns on `clk` registers, 0.3 ns on `cfg_clk` | missed: 0.565 / 0.559 ns; 0.011 ns at slow | 0.293 and 0.012 ns |
+| Utilisation | 52% at the start, of the area that macros and halos leave free | 51.6%, and 55.8% / 56.2% final | 61.3% final |
+| Outline | L, bounding box 1.5:1, notch 40% x 45% | 1668 x 1112 um, notch 667.2 x 500.4 um | the same |
+| Routing | no overflow at global route, clean detailed route | 0 overflow; 0 router violations | 0 router violations |
+| DRC and LVS | clean | clean | clean |
+| Power and IR drop | drop within 3% on each rail | 36.6 / 36.7 mW on the workload at typical; 1.75 mV | 40.3 mW; 1.29 mV |
+| Hand-off views | each Liberty view within 20 ps of the flat block | `make check-views` passed | passed |
+| ECO bounds | at most 510 cells added, none moved, at most 1,500 nets routed again | 480 added, 0 moved, 1,117 routed again | 446, 0 and 1,054 |
+| Hold cells | release 1.2's bar of 640, ours | missed: 1,009 | 1,287 |
+| Input hold in the views | release 1.2's bar of 0.5 ns, ours | missed: 0.666 / 0.672 ns on `m_axis_tready` at slow | 1.0 to 1.6 ns |
 
-The picture above is release 1.1 from final-1, drawn by
-`flow/lib/picture.tcl`.
+The picture above is release 1.1.1 from r6, drawn by `flow/lib/picture.tcl`.
 
 ## Layout of the repository
 
@@ -87,8 +88,8 @@ The picture above is release 1.1 from final-1, drawn by
 | `constraints/` | SDC for the functional and shift modes |
 | `flow/` | The Tcl flow library (`lib/`) and the block's setup, floorplan and clock files |
 | `scripts/` | Job-list check, floorplan check, simulations and the test runner |
-| `eco/saturation_flag/` | Release 1.1: the RTL, model, bench, case and four-state patches, the ECO script and its settings |
-| `signoff/` | Sign-off configurations of release 1.0 and of release 1.1 (`campbellite_chn_sat.toml`), the specification's locked limits, and the pending list |
+| `eco/saturation_flag/` | The SATURATED ECO (since release 1.1): the RTL, model, bench, case and four-state patches, the ECO script and its settings; it is applied to every base build, so no ECO script is retired |
+| `signoff/` | Sign-off configurations of the base block (`campbellite_chn.toml`) and of the ECO (`campbellite_chn_sat.toml`), the specification's locked limits, and the pending list |
 | `doc/` | Plan (the specification), interface, design review, integration notes, release notes |
 | `runs/` | The runs table and a record of each run that decided something |
 
@@ -117,24 +118,26 @@ Stages of the flow are `make synth`, `floorplan`, `place`, `cts`, `grt`,
 changes. `THREADS` pins the thread count (default 8). The ECO stage extracts
 the routed block as sign-off does, balances the clock tree on the
 extraction, repairs timing and electrical limits and routes again the nets
-that it changed, in up to three rounds, each in a session of its own. `make views`
+that it changed, in up to three rounds, each in a session of its own, and,
+when none of them ends clean, a fourth that only repairs and routes. `make
+views`
 writes the hand-off views (GDS, LEF, netlist, SDC, and SPEF and Liberty at
 each corner, every Liberty view in its own session on its own corner's
 SPEF). `make check-views` holds them to the block's settings and each
 Liberty view to the flat block's own timing in OpenSTA, within 20 ps, and
 `make integration-figures` prints the figures of the integration notes.
 
-`make ECO=saturation_flag finish` builds release 1.1 from the base's
-final database, and `make ECO=saturation_flag views` (and every other
+`make ECO=saturation_flag finish` builds the SATURATED ECO from the
+base's final database, and `make ECO=saturation_flag views` (and every other
 target above) works on it. `make signoff` rebuilds everything, runs `signoff
 run signoff/campbellite_chn.toml` whole and the project's own checks, then
-the same for release 1.1 with `signoff/campbellite_chn_sat.toml`, and
+the same for the ECO with `signoff/campbellite_chn_sat.toml`, and
 writes `build/signoff/summary.txt`. CI also runs the bench, coverage and
 mutants of the patched copy, and its four-state simulation. `make
 repeat-STAGE` runs one stage several times from one input database and
 hashes what each run writes, and `scripts/stage_hashes.sh` hashes a build's
-stage outputs for comparing builds. In final-1, on 8 threads beside
-final-2, the whole `make signoff` took 90 minutes.
+stage outputs for comparing builds. In r6, on 8 threads beside r7, the
+whole `make signoff` took 94 minutes.
 
 ## Checks of our own
 
