@@ -370,10 +370,8 @@ section Register map, and the handshake in section Register port.
 #. Write START, bit 0 of CONTROL (0x0001). The block clears its delay lines
    for 256 ``clk`` cycles with CLEARING set in STATUS (0x0002), and then
    raises ``s_axis_tready``.
-#. Stream samples in. The block emits the eight channel samples of frame
-   ``f`` after those of frame ``f-1``, in ascending ``m_axis_tdest`` order.
-   With ``m_axis_tready`` high they leave in pairs, ``256/LANES`` cycles
-   apart.
+#. Stream samples in. Channel samples leave frame by frame (interface
+   specification, section Frames).
 
 A refused write is acknowledged and sets ERROR in STATUS, so the host reads
 STATUS after each step of the set-up. TREE and PLAN_ACTIVE can be written

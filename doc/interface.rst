@@ -195,7 +195,9 @@ A tree frame is four input samples: frame ``f`` holds input samples
 ``2f+1`` and level-three sample ``f``, so exactly one sample of each
 channel. The block emits the eight channel samples of frame ``f`` after
 those of frame ``f-1``, in ascending ``m_axis_tdest`` order. With
-``m_axis_tready`` high they leave in pairs, ``256/LANES`` cycles apart.
+``m_axis_tready`` held high they leave in pairs, ``256/LANES`` cycles apart.
+Channel samples that have waited in the output FIFO, after a stall for
+example, leave one per cycle while ``m_axis_tready`` is high.
 
 Every result of frame ``f`` uses the coefficients of the plan that is active
 for frame ``f`` (see PLAN_NEXT below), at every level. Delay-line contents
@@ -207,9 +209,10 @@ frame's channel samples therefore leave the block while input frame
 ``f+2`` is being processed, or during the drain that follows a STOP. With a
 continuous input and ``m_axis_tready`` high, the block accepts one input
 sample every ``256/LANES`` cycles and emits one channel sample every
-``128/LANES`` cycles on average. The block never takes input faster than
-this, so a source at that rate keeps any backlog that the clear or a stall
-has built.
+``128/LANES`` cycles on average. Beyond the input FIFO's 8 places, the
+block has no spare input rate, so a source at that rate keeps any backlog
+that the input FIFO cannot hold, such as the one that an output stall
+builds.
 
 Streams
 -------
